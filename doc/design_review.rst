@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan added
+three cases (R2-1 to R2-3). Each case below held for the plan as reviewed,
+and the plan and the specification were changed. No requirement was eased.
+Bench runs are named by their plusargs (``test=NAME``) and run in CI through
+``signoff run --only bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A stop froze the ring right after channel 63, so the beams still in
+       the ring and tiles were lost at the restart. A one-frame run gave no
+       beam.
+     - The stop closes the ingest after channel 63 and drains. Stop 16
+       injects zero words and the ring, tiles and adder run on until beam 3
+       of the last frame is in the output FIFO.
+     - ``test=stop_restart`` counts four bit-exact beams per accepted frame
+   * - DR-2
+     - high
+     - One fixed loop wrote every picked sample to one entry, and tiles 8 to
+       15 take their sample in the next loop pass, so beams mixed samples of
+       two frames.
+     - Each tile counts its periods and frame parity from its own swaps, and
+       the decode applies them to the register-file fields. Start offsets
+       are written with the loop store.
+     - ``test=workload`` checks every beam of every tile bit-exactly, and the
+       model's cycle-level run agrees with its direct formula
+   * - DR-3
+     - high
+     - A rotation that never restarts drifts, because a Q1.15 step is not of
+       unit magnitude, and beam 0 used weights already rotated.
+     - The rotation restarts from the stored base weight in every frame.
+     - ``test=long`` (210 frames)
+   * - DR-4
+     - high
+     - After a core reset mid-frame the ingest took a mid-frame sample as
+       channel 0, and every later beam was wrong.
+     - ``smp_first`` marks channel 0. After a start the ingest drops samples
+       until the marker. A misplaced marker sets a sticky framing error.
+     - ``test=reset_core``, ``test=framing``
+   * - DR-5
+     - medium
+     - A registered ``smp_ready`` with a synchronous reset accepted a sample
+       on the first edge of a reset.
+     - The port registers are cleared by the pin and by every stage of the
+       reset pipeline.
+     - ``test=reset_core``
+   * - DR-6
+     - high
+     - A write refused while running was performed after a core reset,
+       because the reset cleared the core side's acknowledge while the
+       request was still high.
+     - The core-side handshake registers are reset by ``cfg_rst_n`` through
+       a reset synchronizer. No request is performed during a core reset.
+     - ``test=regport``
+   * - DR-7
+     - high
+     - A registered ``beam_ready`` let the output deliver each beam twice.
+     - ``beam_ready`` drives the output register's load enable and the FIFO
+       read directly.
+     - ``test=workload`` and ``test=random`` check each beam exactly once
+   * - DR-8
+     - high
+     - The first tile area left 0.07 um2 per logic cell, below any ASAP7
+       mix, so the tile would not fit at 62%.
+     - The tile is sized from the measured cell area at 62%.
+     - first synthesis and placement record in runs/
+   * - DR-9
+     - medium
+     - A tile height that was not a whole number of rows and a tile pitch
+       that was not a multiple of the M4 and M6 pitches put every second
+       tile's pins off the top's tracks.
+     - Tile height is a whole number of rows and the tile pitch is a
+       multiple of 0.192 um.
+     - the floorplan check in CI
+   * - DR-10
+     - high
+     - A short clock branch for the ring port registers failed the port
+       register skew check and added hold skew.
+     - One balanced tree reaches every tile register, and the top's tree
+       matches the tile's insertion delay.
+     - not yet covered: tile clock tree and flat timing come with the first
+       routed run
+   * - DR-11
+     - note
+     - Real partials cannot saturate a beam, and the three-multiply product
+       is exact only with 17-bit pre-sums.
+     - The bench reaches beam saturation with a program that injects loaded
+       register-file words. The multipliers take 17-bit pre-sums.
+     - ``test=saturate_beam``
+   * - R2-1
+     - high
+     - The front end goes quiet after its last frame and the host then
+       clears RUN. The shortage stall froze the sequencer's counters, so
+       the frame boundary never came, the drain never started and the last
+       beams stayed inside.
+     - RUN is checked at a frame boundary even while frozen, and the drain
+       then starts without waiting for samples.
+     - ``test=stop_restart`` (stop with the input quiet)
+   * - R2-2
+     - high
+     - A rotation left in a frozen tile pipeline retired after the restart
+       and wrote an old weight over a newly loaded one.
+     - The start edge clears every in-flight write enable, inject and valid
+       bit of the tile pipeline, and ROT writes lane 0 only.
+     - ``test=reload`` (stop, reload and start without a reset)
+   * - R2-3
+     - high
+     - With a one-cycle reset the port could reopen while the second reset
+       stage was still low, and a sample was lost.
+     - ``smp_ready`` and ``beam_valid`` are held low while the pin or any
+       stage of the reset pipeline is low.
+     - ``test=reset_core`` (one-cycle reset)

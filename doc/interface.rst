@@ -1,0 +1,194 @@
+Ocala-RXBF interface
+====================
+
+This document gives what is seen at the pins and registers of
+``rxbf_cluster`` and of its hardened tile ``rxbf_tile``. Operation is
+described in the specification.
+
+Cluster ports
+-------------
+
+=================  ====  ======  ========  =======================================
+port               dir   width   clock     meaning
+=================  ====  ======  ========  =======================================
+``clk``            in    1                 core clock, 900 MHz
+``rst_n``          in    1       clk       core reset, synchronous, active low
+``smp_valid``      in    1       clk       sample offered
+``smp_ready``      out   1       clk       sample accepted when both are high
+``smp_first``      in    1       clk       sample is channel 0 of a frame
+``smp_data``       in    32      clk       Q in 31:16, I in 15:0, Q1.15
+``beam_valid``     out   1       clk       beam offered
+``beam_ready``     in    1       clk       beam taken when both are high
+``beam_data``      out   64      clk       see below
+``cfg_clk``        in    1                 configuration clock, 100 MHz
+``cfg_rst_n``      in    1       cfg_clk   configuration reset, active low
+``cfg_req``        in    1       cfg_clk   request, four-phase
+``cfg_write``      in    1       cfg_clk   1 for a write
+``cfg_addr``       in    16      cfg_clk   byte address
+``cfg_wdata``      in    32      cfg_clk   write data
+``cfg_ack``        out   1       cfg_clk   acknowledge, four-phase
+``cfg_rdata``      out   32      cfg_clk   read data, valid with ``cfg_ack``
+``cfg_error``      out   1       cfg_clk   access refused, valid with ``cfg_ack``
+``scan_en``        in    1       both      scan shift enable
+``scan_in``        in    9       both      chain inputs
+``scan_out``       out   9       both      chain outputs
+=================  ====  ======  ========  =======================================
+
+``beam_data`` holds I in 23:0 and Q in 47:24, each a saturated two's
+complement value, the beam number in 49:48 and the low 14 bits of the frame
+number in 63:50.
+
+Both valid/ready ports transfer on an edge at which valid and ready are both
+high. A sender holds valid and data until the transfer. The receiver may
+change ready at any time.
+
+The register port is a four-phase handshake. The host raises ``cfg_req``
+with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them
+until ``cfg_ack`` rises. ``cfg_rdata`` and ``cfg_error`` are valid while
+``cfg_ack`` is high. The host then drops ``cfg_req``, the port drops
+``cfg_ack``, and only then may the host raise the next request.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit words. Bits not listed read as zero
+and are ignored on writes.
+
+============  ===========  ======  ==============================================
+address       name         access  contents
+============  ===========  ======  ==============================================
+``0x0000``    CTRL         RW      bit 0 RUN
+``0x0004``    STATUS       R, W1C  bit 0 STOPPED, bit 1 FRAMING_ERROR (write 1
+                                   to clear), bit 2 WAITING, bit 3 DRAINING
+``0x0008``    FRAMES       R       frames accepted since the last start
+``0x000C``    BEAMS        R       beams written to the output FIFO since the
+                                   last start
+``0x0010``    ID           R       ``0x52584246``
+``0x1TE0``    LOOP         W       tile T, loop-store entry E, lane 0: the
+                                   instruction
+``0x1T04``    OFFSET       W       tile T (lane 1): start offset in bits 4:0
+``0x2TEL``    RF           W       tile T, register-file entry E, lane L/4:
+                                   0 for bits 31:0, 1 for 63:32, 2 for 79:64
+                                   (from ``cfg_wdata[15:0]``)
+``0x3xE0``    LOOP_ALL     W       as LOOP, written to all 16 tiles
+``0x3x04``    OFFSET_ALL   W       as OFFSET, written to all 16 tiles
+============  ===========  ======  ==============================================
+
+In the tile regions ``cfg_addr`` is ``{region[3:0], tile[3:0], entry[3:0],
+lane[1:0], 2'b00}``. The entry field of OFFSET is ignored.
+
+An access is refused (``cfg_ack`` with ``cfg_error`` high, nothing changed,
+``cfg_rdata`` zero) when
+
+* ``cfg_addr[1:0]`` is not zero, or the address is not in the table,
+* it is a read of a tile region, or a write to FRAMES, BEAMS or ID,
+* it is a lane the region does not have (LOOP lanes 2 and 3, RF lane 3),
+* it writes a tile region while the sequencer is not STOPPED.
+
+A refused write to a tile is acknowledged with the error and is never applied
+later, so the host must stop the cluster and write again.
+
+Tile ports
+----------
+
+Every tile pin is on the tile's east edge, facing the spine.
+
+==================  ====  =====  ===============================================
+port                dir   width  meaning
+==================  ====  =====  ===============================================
+``clk``             in    1      core clock
+``rst_n``           in    1      stage-2 copy of the core reset
+``ring_in``         in    80     the word in the previous stop, ``S_(k-1)``
+``ring_out``        out   80     word to inject, from a tile register
+``ring_inject``     out   1      inject on the next edge, from a tile register
+``ctl_stall``       in    1      stage-1 stall, registered again in the tile
+``ctl_start``       in    1      stage-1 start, registered again in the tile
+``wr_en``           in    1      configuration write to this tile
+``wr_target``       in    1      0 register file, 1 loop store
+``wr_addr``         in    4      entry
+``wr_lane``         in    2      lane, as in the RF and LOOP registers
+``wr_data``         in    32     write data
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    4      chain inputs
+``scan_out``        out   4      chain outputs
+==================  ====  =====  ===============================================
+
+A configuration write with ``wr_target`` 1 writes the instruction at
+``wr_addr`` for lane 0 and the start offset (``wr_data[4:0]``) for lane 1.
+With ``wr_target`` 0 it writes the lane of register-file entry ``wr_addr``.
+Configuration writes are applied whether the tile is frozen or not.
+
+Instruction
+-----------
+
+==========  =========  ========================================================
+bits        field      meaning
+==========  =========  ========================================================
+31:29       OP         0 NOP, 1 MACZ, 2 MAC, 3 ROT, 4 STORE, 5 to 7 as NOP
+28          PICK       capture the word replaced at the stop into entry D
+27          INJECT     inject entry C into the stop
+26          BASE       at period 0 the weight is entry C lane CLANE
+25          CLANE      lane of entry C used as the base weight
+24:23       AMOD       modifier of A
+22:19       A          read port A: multiplicand (lane 0)
+18:15       B          read port B: weight (lane 0) and step (lane 1)
+14:13       CMOD       modifier of C
+12:9        C          read port C: inject word or base weight
+8:7         DMOD       modifier of D
+6:3         D          write address for PICK, ROT and STORE
+2:0                    reserved, write zero
+==========  =========  ========================================================
+
+The modifiers and operations are defined in the specification.
+
+Where requests meet
+-------------------
+
+=============================================  ===============================
+case                                           outcome
+=============================================  ===============================
+two register-file writes to one entry on one   write port 1 (ROT, STORE) wins
+edge                                           on the lanes both write; other
+                                               lanes take their own writer
+read of an entry on the edge it is written     the old value
+configuration write and a pick on one edge     the configuration write; a pick
+                                               cannot be in flight while the
+                                               tile is writable
+inject and pass at a stop                      the inject wins
+freeze and inject or pass at a stop            the stop keeps its word
+configuration write while running              refused with ``cfg_error``
+register request during core reset             not performed; performed once
+                                               after the reset ends
+register request when ``cfg_rst_n`` asserts    performed once or not at all;
+                                               no acknowledge for it reaches
+                                               the host
+acknowledge of a request performed before a    may still reach the host during
+core reset                                     the reset
+``RUN`` set and cleared while waiting          back to STOPPED, no beam
+``RUN`` cleared mid-frame                      the frame completes, then the
+                                               drain
+``RUN`` cleared with the input quiet at a      the drain starts at once
+frame boundary
+start decided while the output FIFO is full    the stall stays until there is
+                                               room; the start edge waits
+misplaced or missing ``smp_first``             FRAMING_ERROR set, sample kept
+                                               at its counted channel
+=============================================  ===============================
+
+Resets
+------
+
+==================  ================================================================
+reset               effect
+==================  ================================================================
+``rst_n``           sequencer to STOPPED, CTRL.RUN cleared, ingest and output FIFOs
+                    emptied, counters cleared, tile loop counters and pipeline
+                    valid bits cleared. ``smp_ready`` and ``beam_valid`` fall on the
+                    first edge with the pin low and stay low until the logic
+                    behind them has left reset, at the earliest on the third
+                    edge after the pin rises. Register-file, loop-store and start-offset
+                    contents are kept. The ``cfg_clk`` side is not affected.
+``cfg_rst_n``       the ``cfg_clk`` side and the core-side handshake registers
+                    return to idle and ``cfg_ack`` falls. CTRL, STATUS, the
+                    sequencer and the tiles are not affected.
+==================  ================================================================
