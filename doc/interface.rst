@@ -88,6 +88,19 @@ An access is refused (``cfg_ack`` with ``cfg_error`` high, nothing changed,
 A refused write to a tile is acknowledged with the error and is never applied
 later, so the host must stop the cluster and write again.
 
+A few register details follow from the sequencer.
+
+* FRAMES counts a frame when its channel 63 is injected. FRAMES and BEAMS
+  clear on the start edge and keep the last run's values while stopped.
+* STATUS.STOPPED is set once the sequencer is in STOPPED and the cluster is
+  frozen. Tile writes are accepted only then. For two cycles after a drain
+  ends, bits 3:0 of STATUS read zero.
+* A framing error and a write-1-to-clear on the same edge leave the error
+  set. A core reset clears it.
+* An accepted write returns ``cfg_rdata`` zero.
+* After ``cfg_rst_n`` the host must drop ``cfg_req`` before its next request
+  is taken, so a request held through the reset is never taken twice.
+
 Tile ports
 ----------
 

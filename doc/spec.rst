@@ -149,6 +149,9 @@ rotated loop would meet its swap slot before the tile's first sample has
 arrived, in tiles 8 to 15, and that pick would advance the period counters
 one period early.
 
+A ``ring_inject`` that was already set before the start edge still loads
+its stop on that edge. The word lands in a slot that the beam adder discards.
+
 The period counters hold a period ``P`` (0 to 3) and a frame parity ``F``
 (0 or 1). The decode of an instruction with the pick bit advances them first
 (``P`` wraps from 3 to 0 and toggles ``F``), and every register-file field of
@@ -272,6 +275,10 @@ The stall is decided when
 * the output FIFO's occupancy plus the beams between the adder and the FIFO
   is three or more.
 
+A start is never decided together with a stall, because the start edge must
+be an active edge. With the rule of three the fourth output FIFO entry stays
+free, as a margin for the beam that may complete before the freeze.
+
 Four samples cover the three active edges that may still pass after a stall
 is decided, so the ring never injects a sample that has not arrived.
 
@@ -296,7 +303,10 @@ shortage, so a stop after the input has gone quiet still drains. With ``RUN``
 low the sequencer enters DRAIN: the ingest closes, the FIFO is flushed, and
 stop 16 injects zero words while the ring, tiles and adder run on until
 beam 3 of the last frame has been written to the output FIFO. Then the
-sequencer freezes the cluster and reports STOPPED. Every frame accepted in a
+sequencer freezes the cluster and reports STOPPED. The ingest FIFO is flushed on
+entering STOPPED, because the tail of the last frame is still drawn from it
+after the drain decision. Once a start is decided, frame 0 is accepted even
+if ``RUN`` is cleared before its first sample is injected. Every frame accepted in a
 run therefore yields its four beams. A gap in the input inside a frame is a
 shortage stall and not a stop.
 

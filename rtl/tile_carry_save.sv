@@ -1,0 +1,20 @@
+// Row of full adders reducing three vectors to sum and carry
+module tile_carry_save #(
+  parameter int WIDTH = 33
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-2:0] majority;
+
+  assign sum = a ^ b ^ c;
+
+  // Carries out of the top bit are dropped, so results are modulo 2^WIDTH
+  assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+  assign carry = {majority, 1'b0};
+
+endmodule

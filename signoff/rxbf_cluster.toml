@@ -1,0 +1,22 @@
+include = "signoff/rxbf_cluster.limits.toml"
+design = "designs/rxbf_cluster.json"
+patience = 4
+
+[files]
+synth = "build/rxbf_cluster/1_synth.v"
+odb = "build/rxbf_cluster/6_final.odb"
+gds = "build/rxbf_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxbf_cluster.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rxbf_cluster.scan_shift.sdc"]
+
+[[macro]]
+name = "rxbf_tile"
+lef = "build/rxbf_tile/rxbf_tile.lef"
+gds = "build/rxbf_tile/6_final.gds"
+lib = { slow = "build/rxbf_tile/rxbf_tile_slow.lib", typical = "build/rxbf_tile/rxbf_tile_typical.lib", fast = "build/rxbf_tile/rxbf_tile_fast.lib" }
