@@ -202,6 +202,8 @@ reset               effect
                     edge after the pin rises. Register-file, loop-store and start-offset
                     contents are kept. The ``cfg_clk`` side is not affected.
 ``cfg_rst_n``       the ``cfg_clk`` side and the core-side handshake registers
-                    return to idle and ``cfg_ack`` falls. CTRL, STATUS, the
+                    return to idle, and ``cfg_ack`` and ``cfg_error`` fall.
+                    ``cfg_rdata`` is a datapath register and keeps its
+                    value. CTRL, STATUS, the
                     sequencer and the tiles are not affected.
 ==================  ================================================================

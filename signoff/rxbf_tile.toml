@@ -13,3 +13,36 @@ sdc = ["constraints/rxbf_tile.func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/rxbf_tile.scan_shift.sdc"]
+
+# Tile port budgets, as the tile's own constraints set them
+[[timing.port]]
+name = ["ring_in*", "ring_out*", "ring_inject", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "wr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

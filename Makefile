@@ -1,0 +1,42 @@
+# Ocala-RXBF build and checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+include flow/cluster.mk
+
+.PHONY: all check check-function check-flow model-check cases early-tile early-cluster floorplan-check
+
+all: tile-place cluster-place
+
+# Reference model and its cases
+model-check:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Function: lock, design, bench and mutants at both levels
+check-function: model-check
+	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,goals --out build/signoff/ci_cluster
+	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_tile
+
+# Early constraint checks: the placed tile and the cluster's synthesised netlist
+early-tile: $(TILE_DIR)/4_place.odb
+	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_DIR)/4_place.odb --out build/signoff/early_tile
+
+early-cluster: $(CLUSTER_DIR)/1_synth.v
+	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_DIR)/1_synth.v --out build/signoff/early_cluster
+
+# Floorplan and scan targets held to the placed tile and the flow settings
+floorplan-check: $(TILE_DIR)/4_place.odb
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py tile $(TILE_DIR)/4_place.odb
+	$(PYTHON) scripts/test_check_floorplan.py $(TILE_DIR)/4_place.odb build/floorplan_check
+
+check-flow: early-tile early-cluster floorplan-check
+
+# Everything that CI runs
+check: check-function check-flow

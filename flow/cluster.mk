@@ -1,0 +1,82 @@
+# Physical flow of the top level, rxbf_cluster, through placement
+
+CLUSTER_DIR ?= build/rxbf_cluster
+CLUSTER_LOGS = $(CLUSTER_DIR)/logs
+CLUSTER_THREADS ?= 4
+CLUSTER_RUN = $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+CLUSTER_PYTHON = $(OPENROAD) -no_splash -threads $(CLUSTER_THREADS) -python -exit
+
+# Every RTL file but the tile's top, which enters as a black box. Units
+# that the cluster does not instantiate are parsed and dropped.
+CLUSTER_RTL = $(TILE_PKG) \
+  $(filter-out $(TILE_PKG) rtl/rxbf_tile.sv rtl/rxbf_cluster.sv,$(wildcard rtl/*.sv)) rtl/rxbf_cluster.sv
+CLUSTER_SDC = constraints/rxbf_cluster.func.sdc
+CLUSTER_SHIFT_SDC = constraints/rxbf_cluster.scan_shift.sdc
+
+# Tile views from the tile flow
+CLUSTER_TILE_LEF = $(TILE_DIR)/views/rxbf_tile.lef
+CLUSTER_TILE_LIB = $(TILE_DIR)/views/rxbf_tile_SS.lib
+
+# Synthesis
+# The stops of the tiles and the control rows stay modules. Flat, Yosys
+# would merge the stage-2 registers of stops k and 15-k, and the stage-1
+# registers of all rows, which share their inputs. Stop 16 is flattened so
+# that its constant inject select removes its inject multiplexers.
+CLUSTER_KEEP_MODULES = cluster_ring_stop*u_stop_? cluster_ring_stop*u_stop_1[012345] cluster_control_row*
+
+# Placement
+# Inputs held low by case analysis in the functional SDC
+CLUSTER_CASE_PORTS = scan_en
+CLUSTER_DENSITY ?= 0.6
+
+# Common environment of the cluster's tool runs
+CLUSTER_ENV = DESIGN=rxbf_cluster OUT=$(CLUSTER_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(CLUSTER_THREADS) SDC_FILE=$(CLUSTER_SDC)
+
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-clean
+
+cluster-synth: $(CLUSTER_DIR)/1_synth.v
+cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
+cluster-pdn: $(CLUSTER_DIR)/3_pdn.odb
+cluster-place: $(CLUSTER_DIR)/4_place.odb
+
+# Stage inputs by content, as for the tile
+$(CLUSTER_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CLUSTER_DIR)/1_synth.inputs: flow/cluster_synth.tcl flow/cluster.mk $(CLUSTER_RTL) $(TILE_RTL)
+$(CLUSTER_DIR)/2_floorplan.inputs: flow/cluster_floorplan.py $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_LEF)
+$(CLUSTER_DIR)/3_pdn.inputs: flow/pdn.tcl flow/cluster_pdn.tcl flow/platform.tcl $(CLUSTER_DIR)/2_floorplan.odb
+$(CLUSTER_DIR)/4_place.inputs: flow/cluster_place.tcl flow/cluster_image.tcl flow/platform.tcl $(CLUSTER_SDC) \
+  $(CLUSTER_DIR)/3_pdn.odb $(CLUSTER_TILE_LIB)
+
+# 1. Synthesis, each tile a black box
+$(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/1_synth.inputs
+	@mkdir -p $(CLUSTER_LOGS)
+	$(CLUSTER_ENV) RTL_FILES="$(CLUSTER_RTL)" TILE_RTL_FILES="$(TILE_RTL)" \
+	  KEEP_MODULES="$(CLUSTER_KEEP_MODULES)" CLOCK_PERIOD_PS=1111 \
+	  $(YOSYS) -q -l $(CLUSTER_LOGS)/1_synth.log -c flow/cluster_synth.tcl
+
+# 2. Floorplan: die, tiles, keep-outs, stop regions, taps and pins
+$(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/2_floorplan.inputs
+	@mkdir -p $(CLUSTER_LOGS)
+	$(CLUSTER_ENV) TILE_LEF=$(CLUSTER_TILE_LEF) \
+	  $(CLUSTER_PYTHON) flow/cluster_floorplan.py > $(CLUSTER_LOGS)/2_floorplan.log 2>&1
+
+# 3. Power grid, the shared rails and straps with the cluster's upper mesh
+$(CLUSTER_DIR)/3_pdn.odb: $(CLUSTER_DIR)/3_pdn.inputs
+	$(CLUSTER_ENV) CORNERS=SS PDN_PIN_LAYERS=M9 PDN_UPPER_TCL=flow/cluster_pdn.tcl \
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/3_pdn.log flow/pdn.tcl
+
+# 4. Placement, repaired at SS, and its picture
+$(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/4_place.inputs
+	$(CLUSTER_ENV) CORNERS=SS TILE_LIB=$(CLUSTER_TILE_LIB) CASE_PORTS="$(CLUSTER_CASE_PORTS)" \
+	  PLACE_DENSITY=$(CLUSTER_DENSITY) \
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/4_place.log flow/cluster_place.tcl
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -gui \
+	  -log $(CLUSTER_LOGS)/4_image.log flow/cluster_image.tcl
+
+cluster-clean:
+	rm -rf $(CLUSTER_DIR)
