@@ -3,12 +3,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 
 include flow/flow.mk
 include flow/cluster.mk
 
-.PHONY: all check check-function check-flow model-check cases early-tile early-cluster floorplan-check
+.PHONY: all check check-cluster-function check-tile-function check-flow model-check cases early-tile early-cluster floorplan-check
 
 all: tile-place cluster-place
 
@@ -20,8 +20,10 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Function: lock, design, bench and mutants at both levels
-check-function: model-check
+check-cluster-function: model-check
 	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,goals --out build/signoff/ci_cluster
+
+check-tile-function:
 	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_tile
 
 # Early constraint checks: the placed tile and the cluster's synthesised netlist
@@ -36,7 +38,9 @@ floorplan-check: $(TILE_DIR)/4_place.odb
 	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py tile $(TILE_DIR)/4_place.odb
 	$(PYTHON) scripts/test_check_floorplan.py $(TILE_DIR)/4_place.odb build/floorplan_check
 
-check-flow: early-tile early-cluster floorplan-check
+check-flow:
+	$(MAKE) early-tile floorplan-check
+	$(MAKE) early-cluster
 
-# Everything that CI runs
-check: check-function check-flow
+# Everything that CI runs, in three parallel groups
+check: check-cluster-function check-tile-function check-flow

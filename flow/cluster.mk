@@ -11,7 +11,6 @@ CLUSTER_PYTHON = $(OPENROAD) -no_splash -threads $(CLUSTER_THREADS) -python -exi
 CLUSTER_RTL = $(TILE_PKG) \
   $(filter-out $(TILE_PKG) rtl/rxbf_tile.sv rtl/rxbf_cluster.sv,$(wildcard rtl/*.sv)) rtl/rxbf_cluster.sv
 CLUSTER_SDC = constraints/rxbf_cluster.func.sdc
-CLUSTER_SHIFT_SDC = constraints/rxbf_cluster.scan_shift.sdc
 
 # Tile views from the tile flow
 CLUSTER_TILE_LEF = $(TILE_DIR)/views/rxbf_tile.lef
@@ -75,7 +74,7 @@ $(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/4_place.inputs
 	$(CLUSTER_ENV) CORNERS=SS TILE_LIB=$(CLUSTER_TILE_LIB) CASE_PORTS="$(CLUSTER_CASE_PORTS)" \
 	  PLACE_DENSITY=$(CLUSTER_DENSITY) \
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/4_place.log flow/cluster_place.tcl
-	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -gui \
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -gui \
 	  -log $(CLUSTER_LOGS)/4_image.log flow/cluster_image.tcl
 
 cluster-clean:

@@ -1,4 +1,4 @@
-# Cluster floorplan on OpenDB: die, tile columns, spine and strips, keep-outs, stop regions and pins
+# Floorplan of the cluster, on OpenDB
 
 import math
 import os
@@ -57,7 +57,7 @@ tile_master = tiles[0].getMaster()
 tile_width = tile_master.getWidth()
 tile_height = tile_master.getHeight()
 
-# Units that the plan puts in the strips; everything else is spine logic
+# Units of the north and south strips, the rest being spine logic
 strip_units = {
     "north": ("u_reset", "u_ingest", "u_sequencer", "u_reg_port", "u_reg_core", "u_stop_16", "u_beam_adder"),
     "south": ("u_beam_output",),
@@ -116,7 +116,6 @@ m7 = db_tech.findLayer("M7")
 track_step = math.lcm(m4.getPitch(), m6.getPitch())
 site = block.getDb().findMaster("TAPCELL_ASAP7_75t_R").getSite()
 row_height = site.getHeight()
-site_width = site.getWidth()
 
 # Tile pitch and channels
 # A channel of about 2 um between tiles in a column, never above 8 um.
@@ -266,8 +265,8 @@ if sorted(stop_cells) != list(range(17)):
 
 stop_utilization = 0.35
 north_end = 0
-for index, cells in sorted(stop_cells.items()):
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+for index, members in sorted(stop_cells.items()):
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members)
     if index < 16:
         tile_box = tiles[index].getBBox()
         if index < 8:
@@ -291,9 +290,9 @@ for index, cells in sorted(stop_cells.items()):
     region = odb.dbRegion_create(block, f"stop_{index}")
     odb.dbBox_create(region, x0, low, x1, high)
     group = odb.dbGroup_create(region, f"stop_{index}")
-    for inst in cells:
+    for inst in members:
         group.addInst(inst)
-report(f"{sum(len(cells) for cells in stop_cells.values())} stop cells in 17 regions")
+report(f"{sum(len(members) for members in stop_cells.values())} stop cells in 17 regions")
 
 # Beam output region
 # The output FIFO and register belong in the south strip under the spine,

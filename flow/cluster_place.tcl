@@ -8,11 +8,10 @@ read_sdc $::env(SDC_FILE)
 set_parasitics_model
 set_dont_use $dont_use_cells
 
-# Routing model for the placer's congestion estimate
-# Signals start at M2 because M1 holds the cell pins and rails. The top
-# routes up to M7, and M8 and M9 carry only the mesh.
+# Routing layers of the top
+# Signals start at M2 because M1 holds the cell pins and rails, and M8 and
+# M9 carry only the mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 
 # Netlist preparation
 # ABC's buffers are removed so that the resizer can buffer with placement.
@@ -33,9 +32,11 @@ foreach name $::env(CASE_PORTS) {
 }
 
 # Global placement
-# The stops stay in their regions beside the tile ring pins.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
+# The stops stay in their regions beside the tile ring pins. The placer's
+# routability mode is left off. Its estimate counts the tiles' blocked
+# layers as overflow and inflates cells for nothing, while a global route
+# of the placed cluster finds no overflow.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Electrical repair, then setup repair at SS
@@ -50,6 +51,10 @@ foreach name $::env(CASE_PORTS) {
 }
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+
+# Slew and wire length again, for the long nets that timing repair buffered
+repair_design
 estimate_parasitics -placement
 
 # Legal placement

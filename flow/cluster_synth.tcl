@@ -40,11 +40,11 @@ foreach path $liberty_files {
 # Tile ports
 # The tile is elaborated alone and emptied, so that the cluster instantiates
 # a black box with exactly the tile's ports.
-read_slang --top rxbf_tile --ignore-assertions {*}$::env(TILE_RTL_FILES)
+read_slang -j $::env(THREADS) --top rxbf_tile --ignore-assertions {*}$::env(TILE_RTL_FILES)
 blackbox rxbf_tile
 
 # Elaborate
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+read_slang -j $::env(THREADS) --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Replicated registers in modules of their own, the rest flat

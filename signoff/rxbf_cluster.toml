@@ -17,6 +17,6 @@ sdc = ["constraints/rxbf_cluster.scan_shift.sdc"]
 
 [[macro]]
 name = "rxbf_tile"
-lef = "build/rxbf_tile/rxbf_tile.lef"
+lef = "build/rxbf_tile/views/rxbf_tile.lef"
 gds = "build/rxbf_tile/6_final.gds"
-lib = { slow = "build/rxbf_tile/rxbf_tile_slow.lib", typical = "build/rxbf_tile/rxbf_tile_typical.lib", fast = "build/rxbf_tile/rxbf_tile_fast.lib" }
+lib = { slow = "build/rxbf_tile/views/rxbf_tile_SS.lib", typical = "build/rxbf_tile/views/rxbf_tile_TT.lib", fast = "build/rxbf_tile/views/rxbf_tile_FF.lib" }
