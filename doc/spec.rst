@@ -165,14 +165,14 @@ An instruction has 32 bits. Its fields and the address modifiers are listed
 in the interface document. Each register-file address is a 4-bit field with
 a 2-bit modifier, applied by XOR:
 
-=========  =================  ============================================
-modifier   address            use
-=========  =================  ============================================
-0          ``field``          fixed entries
-1          ``field ^ 4F ^ P`` sample buffer entry of the current period
-2          ``field ^ 4F``     sample buffer of the other frame
-3          ``field ^ P[0]``   alternating partial-sum entries
-=========  =================  ============================================
+=========  ===================  ==========================================
+modifier   address              use
+=========  ===================  ==========================================
+0          ``field``            fixed entries
+1          ``field ^ 4F ^ P``   sample buffer entry of the current period
+2          ``field ^ 4F``       sample buffer of the other frame
+3          ``field ^ P[0]``     alternating partial-sum entries
+=========  ===================  ==========================================
 
 ==========  ==================================================================
 operation   effect
@@ -359,3 +359,562 @@ reset, even for a reset one cycle long.
 
 ``cfg_rst_n`` resets the ``cfg_clk`` logic directly and the core-side
 handshake registers through a two-flop reset synchronizer.
+
+Floorplan
+---------
+
+The measured figures in this section and the three that follow come from
+the placement runs of 2026-12-20, tile-place-1 for the tile and
+cluster-place-1 for the cluster, unless a row names another run. Both runs end after
+detailed placement. Scan insertion, the clock trees, routing and the IR
+analysis have not been run yet, so all timing figures rest on ideal clocks
+and estimated wires.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The tile is sized from its measured cell area at 62% utilization, with every
+flop counted as the scan flop that will replace it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - figure
+     - value
+     - derivation
+   * - cells after synthesis
+     - 17,550
+     - 15,890 logic cells (buffers and ties aside), 2,791 flops
+   * - cell area
+     - 2,289.7 um2
+     - synthesis at SS
+   * - cell area with scan flops
+     - 2,493.1 um2
+     - each DFFHQNx1 (0.2916 um2) counted as an SDFHx1 (0.3645 um2)
+   * - core needed
+     - 4,021 um2
+     - 2,493.1 um2 at 62%
+   * - core height
+     - 44.82 um
+     - 166 rows of 0.27 um, the whole number nearest the 44.84 um of a
+       2:1 core
+   * - core width
+     - 89.856 um
+     - 1,664 sites of 0.054 um, just over the 89.72 um needed at that height
+   * - core area
+     - 4,027.3 um2
+     -
+   * - die
+     - 90.936 x 45.36 um
+     - one row of margin at the north and south edges, 1.08 um at the east
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage (tile-place-1)
+     - cell area
+     - utilization
+   * - floorplan, taps included
+     - 2,306.7 um2
+     - 57.3%
+   * - floorplan, flops counted as scan flops
+     - 2,510.2 um2
+     - 62.3%
+   * - placed and repaired, taps included
+     - 2,255.2 um2
+     - 56.0%
+
+Placement removes the 1,659 buffers of synthesis and repair puts fewer back,
+so the placed area is below the synthesised one. Scan insertion will add
+about 203 um2, and the clock tree and hold repair will add more.
+
+The tile is well below the first estimate of 25,000 cells. It holds 15,890
+logic cells, about 64% of the estimate, and 2,290 um2 of cells against the
+estimated 3,400 um2. The flop count (2,791) is close to the estimated 2,900,
+while the rest of the logic came out far smaller than estimated. The
+``MULTIPLIERS`` parameter was set once after the first synthesis (run
+tile-synth-1), to the value whose count comes nearer 25,000:
+
+=============  ===========  =====  ==========
+MULTIPLIERS    logic cells  flops  cell area
+=============  ===========  =====  ==========
+4              15,890       2,791  2,290 um2
+3              15,564       2,714  2,207 um2
+=============  ===========  =====  ==========
+
+Four multipliers stay. No logic was added to approach the estimate, and the
+cluster is sized from the measured tile. With 16,600 placed cells in each
+tile and 12,604 of its own, the cluster holds about 278,000 placed cells,
+against the estimate of 415,000.
+
+The east margin of 1.08 um lies outside the core. The M6 supply straps end
+at the core edge, so they stay clear of the signal pins, which reach 0.24 um
+into the die. A region 3.24 um wide
+along the east edge of the core holds the 328 cells of the ring port, so the
+``ring_in`` capture registers and the ``ring_out`` and ``ring_inject``
+registers stand within 4.32 um of their pins. Other cells may share the
+band. In tile-place-1 the farthest ring port flop is 4.27 um from the edge.
+
+All 214 signal pins are on the east edge, in slots of 0.192 um that
+alternate between M4 and M6. That step is the least common multiple of the
+M4 and M6 track pitches (0.048 and 0.064 um), so each pin lies on a track of
+its layer. Bit ``i`` of ``ring_in`` sits next to bit ``i`` of ``ring_out``,
+in the bit order of the stop registers across the spine, so the wires of
+each bit reach the stop registers in the same order and need not cross. The
+clock, reset and control pins sit between bits 39 and 40, so the clock
+enters at the middle of the ring pins. Each group starts on an even slot
+after a free one, which puts ``ring_in`` on M4 and ``ring_out`` on M6
+throughout. The pin row, with one free slot between groups, is 42.24 um long
+and centred on the 45.36 um edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - group
+     - pins, south to north
+     - y (um)
+   * - scan
+     - ``scan_in[c]`` (M4) and ``scan_out[c]`` (M6) for c = 0 to 3, then
+       ``scan_en``
+     - 1.548 to 3.084
+   * - write
+     - ``wr_en``, ``wr_target``, ``wr_addr[0]`` to ``[3]``, ``wr_lane[0]``
+       and ``[1]``, ``wr_data[0]`` to ``[31]``
+     - 3.468 to 10.960
+   * - ring, low half
+     - ``ring_in[i]`` (M4) and ``ring_out[i]`` (M6) for i = 0 to 39
+     - 11.532 to 26.704
+   * - control
+     - ``ring_inject``, ``ctl_stall``, ``clk`` (M4), ``ctl_start``, ``rst_n``
+     - 27.276 to 28.044
+   * - ring, high half
+     - ``ring_in[i]`` (M4) and ``ring_out[i]`` (M6) for i = 40 to 79
+     - 28.428 to 43.600
+
+Cluster floorplan
+~~~~~~~~~~~~~~~~~
+
+The cluster die holds a north strip, the two tile columns with the spine
+between them, and a south strip. Left-column tiles are placed R0 with their
+pins facing east, and right-column tiles MY with their pins facing west.
+Tile 0 is at the north end of the left column and tile 7 at its south end,
+tile 8 at the south end of the right column and tile 15 at its north end. So
+the ring runs down the left side of the spine and up the right side, and
+stop 16 sits at the north end of the spine between tiles 15 and 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - figure
+     - value
+     - derivation
+   * - tile pitch
+     - 47.424 um
+     - tile height 45.36 um and a channel of about 2 um, rounded up to 247
+       steps of 0.192 um
+   * - channel
+     - 2.064 um
+     - pitch less tile height, without rows, under the 8 um limit
+   * - column
+     - 377.328 um
+     - eight pitches less one channel
+   * - spine
+     - 13.056 um
+     - vertical routes (below), rounded up to 68 steps of 0.192 um
+   * - die width
+     - 194.928 um
+     - two tiles and the spine
+   * - south strip
+     - 6.21 um
+     - least strip height of 6 um, rounded up to 23 rows
+   * - north strip
+     - 7.56 um
+     - register port pins (below), rounded up to 28 rows
+   * - column base
+     - 7.68 um
+     - 0.27 um core margin, south strip and 1.032 um keep-out, rounded up to
+       40 steps of 0.192 um
+   * - die height
+     - 393.93 um
+     - column top at 385.008 um, keep-out, north strip and core margin,
+       rounded up to 1,459 rows
+
+Because the pitch and the column base are whole numbers of 0.192 um steps,
+each tile pin lands on a top-level track of its layer, and the floorplan
+script stops if one does not. The keep-out around each tile is 1 um in x,
+for the via stacks off the pins, and half a channel (1.032 um) in y. The
+channels therefore get no rows and hold no cells.
+
+The spine is as wide as its vertical routes need, not its cells. At any cut
+between two tile rows it carries the following wires:
+
+==================================  =====
+wires                               count
+==================================  =====
+ring hops, both columns             162
+configuration write bus             39
+beam bus                            66
+control, an allowance               16
+total                               283
+==================================  =====
+
+The ring count takes the 81 tile pins whose names begin with ``ring_in``, so
+``ring_inject`` is counted with each hop and the total holds two wires of
+margin. We count 60% of the M5 (0.048 um) and M7 (0.064 um) tracks as free
+of power straps and local wiring, which gives 21.9 tracks per um, so the 283
+wires need 12.94 um. By area the spine would need only 6.97 um, which is its
+1,031.5 um2 of cells at 55% over the column height plus the 1 um keep-out on
+each side. M7 over the east edges of the tiles is free for the same wires,
+since the tiles route on M1 to M6 only.
+
+The north strip holds the ingest, the sequencer, the register port, the first
+reset stage, stop 16 and the beam adder. Its height is set by the 86
+register port pins on the east edge. They take every second track of M4 and
+M6 in turn, so the 43 pins on M6 need 5.50 um, and the strip adds the
+1.032 um keep-out above the top tiles and 1 um from the corner, 7.54 um in
+all. Its cells (428.4 um2) at 55% across the die would need only 4.0 um. The
+south strip holds the output FIFO and output register (212.0 um2), which
+would need 1.98 um, so it takes the least height.
+
+Each stop ``k`` below 16 is held in a region of the spine half beside tile
+``k``. The region is 4.53 um wide, between the 1 um keep-out at the tile and
+a central lane of 2 um, and 36.1 um tall, which is the 32.1 um span of the
+tile's ring pins plus 4 um. That holds the stop (55.4 um2 after synthesis)
+at under 35%, and leaves room for the placer's padding and for repair
+buffers. Stop 16 has a region across the spine (11.06 x 4 um) just above the
+regions of stops 15 and 0. The detailed placer keeps all other cells out of
+the regions, so the central lane stays open for the control rows, the buses
+and the clock and repair buffers. The output FIFO and output register are
+held in a region 43.3 um wide in the south strip under the spine, next to
+the beam pins, because ``beam_ready`` reaches the FIFO read and the output
+register's load enable without a register.
+
+=====  =========  ====  ======================  =========================
+edge   layer      pins  signals                 span
+=====  =========  ====  ======================  =========================
+north  M5         37    ``smp_*``, ``clk``,     x = 84.012 to 97.836 um
+                        ``rst_n``
+south  M5         85    ``beam_*``, ``scan_*``  x = 80.172 to 113.196 um
+east   M4 and M6  86    ``cfg_*``               y = 387.984 to 393.420 um
+=====  =========  ====  ======================  =========================
+
+North and south pins stand eight M5 tracks (0.384 um) apart around the spine
+centre. The order of the pins on each edge is given in the integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - placed cluster (cluster-place-1)
+     - value
+   * - top cells
+     - 12,604 (11,628 logic cells)
+   * - top flops
+     - 2,783
+   * - top cell area
+     - 1,692.0 um2
+   * - tiles
+     - 16, each from tile-place-1
+   * - setup WNS and TNS at SS
+     - +24.1 ps, 0
+   * - trial global route
+     - no overflow (M3 about 53%, M5 42% and M7 3% in the spine)
+
+Clocking and reset distribution
+-------------------------------
+
+Neither clock tree has been built yet. Both placement runs time with ideal
+clocks, and the timing views of the tile have no insertion delay. This section
+describes the trees that the clock tree steps will build.
+
+Core clock
+~~~~~~~~~~
+
+Inside the tile one balanced tree reaches every register, the ring port
+registers included, from the ``clk`` pin at the middle of the ring pins (y =
+27.66 um, on M4). We give the ring port no short branch of its own, because
+that would clock the port registers 100 to 150 ps before the rest and fail the
+port-register skew check at tile sign-off. The tile therefore has one
+insertion delay, and its timing view written after the tree states it at the
+``clk`` pin. Clock nets route on M4 to M6, and the flow estimates them with
+the resistance of M5 (19 ohm/um) instead of the kit's default of 51 ohm/um.
+
+The top's tree starts at the ``clk`` pin on the north edge at the spine centre
+(x = 97.452 um, on M5) and runs down the central lane of the spine on M4 to
+M7. It feeds the 17 stops, the other registers of the top and the 16 tile
+``clk`` pins. Each tile pin must be reached earlier than the stop registers by
+the tile insertion delay, so that a stop register and the tile register at the
+other end of a ring path are clocked within 30 ps of each other at every
+corner. Both the pick-off path (``S_(k-1)`` to the capture register) and the
+inject path (tile output registers to ``S_k``) rely on this. The skew is
+measured by flat timing across both levels, because sign-off times the top
+against the Liberty view of the tile and does not compare the two.
+
+Configuration clock
+~~~~~~~~~~~~~~~~~~~
+
+``cfg_clk`` enters on the east edge in the north strip (y = 392.336 um, on
+M6). It clocks only the ``cfg_clk`` side of the register port (87 clock pins
+in cluster-place-1), which is placed at the east end of the north strip, so
+its tree stays in that corner. Scan chain 8 runs through the same registers.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Both resets are synchronous and reach their registers as data, through
+registered copies, so neither needs a balanced tree. ``rst_n`` enters at the
+north edge beside ``clk`` (x = 97.836 um) and is registered there (stage 1).
+Stage 2 is one register for each strip and one in each control row of the
+spine. The row register beside tiles ``r`` and ``15 - r`` resets their stops
+and drives the ``rst_n`` pins of both tiles, which reset the control registers
+of the tile directly. The stall and start of the control pipeline follow the
+same rows. So all control registers of both levels leave reset on the same
+edge, and the tile has 576 ps for its reset distribution (see Timing budgets).
+
+``cfg_rst_n`` enters on the east edge with the other register port pins. It
+resets the ``cfg_clk`` side directly and the core-side handshake registers
+through a two-flop reset synchronizer on ``clk``, whose input is bounded to
+5,111 ps from the pin.
+
+Power grid
+----------
+
+Both levels share one standard-cell grid, and the cluster adds a mesh above
+it. The figures below are those of the grid scripts and of the grid
+databases of the two runs. Power and IR analysis have not been run.
+
+Tile grid
+~~~~~~~~~
+
+=====  ========  ========  ==========  ======================================
+layer  width     pitch     direction   use
+=====  ========  ========  ==========  ======================================
+M1     0.018 um  0.54 um   horizontal  rails along the cell rows
+M2     0.018 um  0.54 um   horizontal  rails over the M1 rails
+M5     0.12 um   5.4 um    vertical    straps, VSS 0.192 um east of VDD
+M6     0.288 um  5.4 um    horizontal  straps and supply pins, VSS 0.384 um
+                                       above VDD
+=====  ========  ========  ==========  ======================================
+
+The pitch is that of one net. Vias join M1 to M2, M2 to M5 and M5 to M6. The
+M6 straps are 0.288 um wide, one of the kit's V5 cut lengths, because the
+rules want every V5 cut as long as the M6 wire is wide. The tile has nine
+straps of each net on M6, ending 1.08 um short of the east edge. They are
+its only supply pins, so the cluster joins the tile on M6 alone.
+
+Cluster grid
+~~~~~~~~~~~~
+
+The cluster repeats the tile grid over the spine and the strips, and adds
+a mesh on M7 to M9.
+
+=====  ========  ========  ==========  ======================================
+layer  width     pitch     direction   straps
+=====  ========  ========  ==========  ======================================
+M7     0.544 um  9.984 um  vertical    VDD at x = 5.008 + 9.984n um, VSS
+                                       4.992 um east of each
+M8     1.6 um    10 um     horizontal  VDD at y = 5 + 10n um, VSS at
+                                       y = 10 + 10n um
+M9     1.6 um    10 um     vertical    VDD at x = 5 + 10n um, VSS at
+                                       x = 10 + 10n um
+=====  ========  ========  ==========  ======================================
+
+The M7 pitch is 156 tracks of 0.064 um, so the straps lie on M7 tracks. The
+M7 straps cross the whole die, tiles included, and drop onto each tile M6
+strap that they cross. The V6 arrays use a cut pitch of 0.078 um and the V8
+arrays 0.114 um, because pdngen's default arrays break the kit's cut spacing
+there. The cluster's supply pins are its 19 VDD and 19 VSS straps on M9.
+
+IR budget and bump model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit of 3% of the supply on each rail is shared between
+the levels, because their drops add. A tile may lose 0.8% from its M6 pins
+to its cells, and the cluster 2.2% from the bumps to the tile pins and to its
+own cells. The sign-off of each level holds that level to its share.
+
+The SoC feeds the cluster from its bumps, one of each rail on a staggered
+50 um grid. We model them as ``power.sources`` points on M9, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. Each point lies
+where an M9 strap crosses an M8 strap of the same net, and the die holds 32
+VDD and 21 VSS points. The points are not yet part of the sign-off
+configuration of the cluster.
+
+Timing budgets
+--------------
+
+Setup is closed at SS, 0.63 V, 100 C and hold at FF. A port budget is the
+delay outside a level, counted from the mean clock arrival at the registers
+of that level, and the level keeps the rest of the period less the setup
+uncertainty. Every minimum delay is zero.
+
+=====================  =========  ====================  =====================
+clock                  period     uncertainty           mode
+=====================  =========  ====================  =====================
+``clk``                1,111 ps   35 ps setup, 8 ps     ``func``
+                                  hold
+``cfg_clk``            10,000 ps  35 ps setup, 8 ps     ``func``, asynchronous
+                                  hold                  to ``clk``
+both                   10,000 ps  35 ps setup, 8 ps     ``scan_shift``, with
+                                  hold                  ``scan_en`` held high
+=====================  =========  ====================  =====================
+
+Every mode derates cell and net delays by 5% (0.95 early, 1.05 late).
+
+Tile ports
+~~~~~~~~~~
+
+The tile constraints split each path across the partition boundary as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 11 52
+
+   * - tile ports (``func``)
+     - top
+     - tile
+     - the top's share covers
+   * - ``ring_in`` (pick-off)
+     - 600 ps
+     - 476 ps
+     - stop register clock-to-output and up to one tile pitch (47.4 um) of
+       spine wire
+   * - ``ring_out``, ``ring_inject`` (inject)
+     - 600 ps
+     - 476 ps
+     - under 20 um of wire, the fanout of 80 on ``ring_inject``, the inject
+       and hold muxes and the stop register setup, about 300 ps at SS
+   * - ``ctl_stall``, ``ctl_start``
+     - 600 ps
+     - 476 ps
+     - the stage-1 row register and its wire
+   * - ``rst_n``
+     - 500 ps
+     - 576 ps
+     - the stage-2 row register and its wire
+   * - ``wr_*``
+     - 500 ps
+     - 576 ps
+     - the row copy of the write bus, while the tile needs about 350 ps to
+       fan each bit out to about 64 flops and decode the entry enables
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 400 ps
+     - 676 ps
+     - the scan ports, while ``scan_en`` reaches every clock gate and, once
+       chains are stitched, every scan flop
+
+In scan shift every tile port has 3,000 ps outside. The tile closes against
+these budgets. The top is timed against the Liberty view of the tile, which
+holds the arcs of the placed tile rather than the budgets, so the share of the
+top is checked only by flat timing. Against the placement-stage view, the
+worst path through ``ring_inject`` in cluster-place-1 had 930 ps of slack and
+the worst pick-off path 885 ps. The same view gives some ``ring_out`` pins a
+negative clock-to-output at the top (-262 ps at ``u_tile_7/ring_out[69]``), so
+the ``ring_out`` paths are not judged from it.
+
+Cluster ports
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - cluster ports (``func``)
+     - clock
+     - outside
+     - inside
+   * - ``smp_valid``, ``smp_first``, ``smp_data``, ``smp_ready``
+     - ``clk``
+     - 450 ps
+     - 626 ps
+   * - ``beam_ready``, ``beam_valid``, ``beam_data``
+     - ``clk``
+     - 600 ps
+     - 476 ps
+   * - ``rst_n``
+     - ``clk``
+     - 450 ps
+     - 626 ps
+   * - ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - ``clk``
+     - 450 ps
+     - 626 ps
+   * - ``cfg_*`` but ``cfg_clk``
+     - ``cfg_clk``
+     - 4,000 ps
+     - 5,965 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 450 ps
+     - 9,515 ps
+
+In scan shift every port has 3,000 ps outside, on the clock of the registers
+behind it. ``smp_ready``, ``beam_valid`` and ``beam_data`` come from
+registers at the pins. ``beam_ready`` drives the output register's load
+enable and the FIFO read without a register, which is the 476 ps path
+inside. Inputs are driven by a BUFx4_ASAP7_75t_R, and outputs see 5 fF, or
+10 fF for the beam outputs.
+
+Crossings
+~~~~~~~~~
+
+Every path between ``clk`` and ``cfg_clk`` is bounded by one ``clk`` period
+inside the cluster with ``set_max_delay -ignore_clock_latency`` and has no
+hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - from and to
+     - bound
+     - why the bound is enough
+   * - ``cfg_clk`` to the first stage of the request synchronizer
+     - 1,111 ps
+     - two-flop synchronizer on ``clk``
+   * - ``cfg_clk`` to the held direction, address and data
+     - 1,111 ps
+     - loaded only on the synchronized request, at least two ``clk`` edges
+       after they settled
+   * - ``cfg_rst_n`` pin to the first stage of the reset synchronizer
+     - 5,111 ps
+     - the port's 4 ns and one ``clk`` period inside
+   * - ``clk`` to the first stage of the acknowledge synchronizer
+     - 1,111 ps
+     - two-flop synchronizer on ``cfg_clk``
+   * - ``clk`` to ``cfg_rdata`` and ``cfg_error``
+     - 1,111 ps
+     - loaded only on the synchronized acknowledge, while the core side
+       holds them
+
+In scan shift the bound is the 10,000 ps shift period, and 13,000 ps for
+``cfg_rst_n``.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - run
+     - setup WNS at SS
+     - setup TNS
+     - hold WNS at FF
+   * - tile-place-1
+     - +75.3 ps
+     - 0
+     - -0.6 ps (TNS -24.0 ps), ``ring_in`` into the capture registers
+   * - cluster-place-1
+     - +24.1 ps
+     - 0
+     - not reported
+
+Both runs use ideal clocks, so their hold figures are for information. Hold
+is repaired after the clock tree.

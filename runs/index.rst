@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% derates and
+35 ps setup uncertainty, hold at FF with 8 ps. Placement runs use ideal
+clocks, so their hold figures are for information only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile-synth-1
+     - 5ef27d9
+     - rxbf_tile
+     - synthesis, MULTIPLIERS 4 and 3
+     -
+     -
+     -
+     -
+     -
+     - 2,290 (4), 2,207 (3)
+     - tile-synth-1.rst
+   * - tile-place-1
+     - e38a8a8
+     - rxbf_tile
+     - detailed placement
+     - +75.3
+     - 0
+     - -0.6
+     - not routed
+     - not run
+     - 2,238 (56.0%)
+     - tile-place-1.rst
+   * - cluster-place-1
+     - c9b28d6
+     - rxbf_cluster
+     - detailed placement
+     - +24.1
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 1,692 of its own
+     - cluster-place-1.rst

@@ -1,0 +1,82 @@
+# Ocala-RXBF
+
+Ocala-RXBF is the receive beamforming cluster of a handheld ultrasound SoC,
+built on ASAP7 at 900 MHz. Sixteen DSP tiles, each a hardened partition
+(`rxbf_tile`), sit in two columns on either side of a spine that carries a
+17-stop, 80-bit ring. The front end delivers 64 channels of Q1.15 complex
+samples, each tile applies fine steering and apodization to its four
+channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
+four beams per frame, one beam every 16 cycles at full rate.
+
+![cluster after placement](runs/cluster-place-1.png)
+
+The design is not signed off. Both levels are placed at the full size and
+clock. Scan insertion, clock trees, routing and the sign-off runs after
+placement are the next work.
+
+## Targets
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | tile WNS +75.3 ps, top +24.1 ps, at placement | tile-place-1 e38a8a8, cluster-place-1 c9b28d6 |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | bench at c9b28d6 |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops, with `MULTIPLIERS` 4 | tile-synth-1 5ef27d9 |
+| top cells of its own | about 15,000 (limit 30,000) | 12,521 after synthesis | cluster-place-1 c9b28d6 |
+| tile utilization | 62% | 56.0% placed, 62.3% counting scan flops | tile-place-1 e38a8a8 |
+| channels between tiles | at most 8 um | 2.064 um | cluster-place-1 c9b28d6 |
+| SLVT share | at most 35% at each level | tile 0.7%, top 1.2% (placement) | tile-place-1, cluster-place-1 |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | set in the flow, not routed yet | |
+| static IR drop | 3% per rail (tile 0.8%, top 2.2%) | not run | |
+| sign-off | SIGNOFF PASS at both levels in one run | not run; lock, design, bench, mutants and goals pass in CI | |
+
+The tile came out well below its cell estimate at both multiplier counts.
+`MULTIPLIERS` is 4, the value nearest 25,000 cells (runs/tile-synth-1.rst).
+
+## Test
+
+    make check
+
+This is what CI runs (`.ci/run`). It checks the reference model and its
+cases, runs `signoff run --only lock,design,bench,mutants` at both levels
+(the cluster with its throughput goal), builds the tile through placement,
+runs `signoff run --early` on the placed tile and on the cluster's
+synthesised netlist, and holds the placed tile to the floorplan and scan
+targets with `scripts/check_floorplan.py`, whose own test shows it failing on
+a tile with a pin on the wrong edge. It takes about 20 minutes on 15 cores.
+
+Other targets:
+
+| command | result |
+|---|---|
+| `make tile-place`, `make cluster-place` | each level through placement, a database per stage under `build/` |
+| `make tile-views` | the tile's LEF abstract and Liberty views per corner |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off, configured
+in `signoff/`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout,
+Python 3 and the ASAP7 platform of the OpenROAD flow scripts
+(`$FLOW_HOME/platforms/asap7`), all used where they are installed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated stimulus and expected beams |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | synthesis, floorplan, grid and placement stages |
+| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the table of runs and a record of each |
+
+## Open
+
+- Scan chains, clock trees, hold repair, routing, GDS and every sign-off
+  check after placement have not been run.
+- Three mutants survive the cluster's and the tile's draws with the bar met;
+  they are being answered with better tests.
