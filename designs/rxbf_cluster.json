@@ -73,7 +73,8 @@
       "+test=framing +load_period_ns=2.9",
       "+test=saturate +load_period_ns=2.9",
       "+test=saturate_beam +load_period_ns=2.9",
-      "+test=reload +load_period_ns=2.9"
+      "+test=reload +load_period_ns=2.9",
+      "+test=relay +load_period_ns=2.9"
     ],
     "timescale": "1ns/1ps"
   },

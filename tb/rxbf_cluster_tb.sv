@@ -114,6 +114,15 @@ module rxbf_cluster_tb;
   int ready_window = 0;
   logic [31:0] random_state = 32'h1;
 
+  // Input gaps at fixed stream positions
+  int gap_every = 0;
+  int gap_length = 0;
+  int gap_first = 0;
+  int gap_count = 0;
+  int gaps_made = 0;
+  int gap_left = 0;
+  int gap_index = -1;
+
   // Run state
   bit sync_pending = 1'b0;
   bit run_active = 1'b0;
@@ -363,6 +372,16 @@ module rxbf_cluster_tb;
 
     if (smp_valid !== 1'b1 || smp_taken) begin
       offer = stream_on && stream_index < stream_limit;
+      if (offer && gap_every > 0 && gaps_made < gap_count && stream_index >= gap_first
+          && (stream_index - gap_first) % gap_every == 0 && stream_index != gap_index) begin
+        gap_index = stream_index;
+        gap_left = gap_length;
+        gaps_made++;
+      end
+      if (gap_left > 0) begin
+        offer = 1'b0;
+        gap_left--;
+      end
       if (random_valid && random_below(100) >= valid_percent)
         offer = 1'b0;
       smp_valid = offer;
@@ -389,6 +408,8 @@ module rxbf_cluster_tb;
         fail("cfg_ack unknown after reset");
       if (cfg_rst_before === 1'b0 && cfg_ack !== 1'b0)
         fail("cfg_ack high after an edge with cfg_rst_n low");
+      if (cfg_rst_before === 1'b0 && cfg_error !== 1'b0)
+        fail("cfg_error high after an edge with cfg_rst_n low");
       if (cfg_rst_before === 1'b1 && cfg_ack === 1'b1 && cfg_ack_before === 1'b0 && cfg_req_before !== 1'b1)
         fail("cfg_ack rose with no request");
       if (cfg_rst_before === 1'b1 && cfg_ack === 1'b0 && cfg_ack_before === 1'b1 && cfg_req_before === 1'b1)
@@ -500,10 +521,8 @@ module rxbf_cluster_tb;
     $readmemh({folder, "config.hex"}, config_words);
     $readmemh({folder, "samples.hex"}, sample_words);
     $readmemh({folder, "beams.hex"}, beam_words);
-    if (config2_count > 0) begin
+    if (config2_count > 0)
       $readmemh({folder, "config2.hex"}, config2_words);
-      $readmemh({folder, "beams2.hex"}, beam2_words);
-    end
     if (sample_words[0][32] !== 1'b1)
       fail_now("case stream does not begin with a frame start");
   endtask
@@ -968,10 +987,58 @@ module rxbf_cluster_tb;
     run_stream(sample_count / FRAME);
   endtask
 
+  task automatic switch_case(input string name);
+    stream_on = 1'b0;
+    stream_limit = 0;
+    stream_index = 0;
+    case_name = name;
+    load_case();
+    watchdog_cycles = cycle + 30000 + 80 * longint'(config_count) + 6 * longint'(sample_count);
+  endtask
+
+  task automatic test_saturate();
+    test_plain();
+
+    // Every beam of the second case sits exactly on a rounding tie
+    switch_case("ties");
+    apply_config(1'b0);
+    check_register(ADDR_STATUS, STATUS_STOPPED);
+    run_stream(sample_count / FRAME);
+  endtask
+
+  task automatic test_relay();
+    prepare();
+    if (config2_count == 0)
+      fail_now($sformatf("case %s has no second configuration", case_name));
+
+    // One frame of a program that injects in every slot, so every instruction register
+    // still holds an inject when the relay run starts, and every tile's inject is pending
+    run_stream(1);
+
+    // Relay program. The picks in slots 0 and 1 follow each other, and a capture must not
+    // move while the cluster is frozen between them. A gap every 17 samples moves the
+    // shortage freeze on by one edge of the loop, so 48 gaps reach every edge three times.
+    apply_config(1'b1);
+    check_register(ADDR_STATUS, STATUS_STOPPED);
+    gap_every = 17;
+    gap_length = 12;
+    gap_first = FRAME + 20;
+    gap_count = 48;
+    feed(sample_count);
+    start_run(1'b0);
+    wait_stream_taken();
+    stop_run();
+    if (run_base_frame != 1 || run_beams != 4 * (sample_count / FRAME - 1))
+      fail($sformatf("relay run from stream frame %0d gave %0d beams", run_base_frame, run_beams));
+    if (gaps_made != gap_count)
+      fail($sformatf("%0d of %0d input gaps made", gaps_made, gap_count));
+  endtask
+
   task automatic test_reload();
     prepare();
     if (config2_count == 0)
       fail_now($sformatf("case %s has no second configuration", case_name));
+    $readmemh({"tests/cases/", case_name, "/beams2.hex"}, beam2_words);
     feed(sample_count);
     start_run(1'b0);
     wait_run_samples(10 * FRAME + 30);
@@ -1017,8 +1084,10 @@ module rxbf_cluster_tb;
       "regport": test_regport();
       "stop_restart": test_stop_restart();
       "framing": test_framing();
-      "saturate", "saturate_beam": test_plain();
+      "saturate": test_saturate();
+      "saturate_beam": test_plain();
       "reload": test_reload();
+      "relay": test_relay();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
