@@ -33,14 +33,16 @@ early-tile: $(TILE_DIR)/4_place.odb
 early-cluster: $(CLUSTER_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_DIR)/1_synth.v --out build/signoff/early_cluster
 
-# Floorplan and scan targets held to the placed tile and the flow settings
-floorplan-check: $(TILE_DIR)/4_place.odb
+# Floorplan and scan targets held to both placed levels and the flow settings
+floorplan-check: $(TILE_DIR)/4_place.odb $(CLUSTER_DIR)/4_place.odb
 	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py tile $(TILE_DIR)/4_place.odb
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py cluster $(CLUSTER_DIR)/4_place.odb
 	$(PYTHON) scripts/test_check_floorplan.py $(TILE_DIR)/4_place.odb build/floorplan_check
 
 check-flow:
-	$(MAKE) early-tile floorplan-check
-	$(MAKE) early-cluster
+	$(MAKE) early-tile tile-scan-sim
+	$(MAKE) tile-views
+	$(MAKE) early-cluster floorplan-check
 
 # Everything that CI runs, in three parallel groups
 check: check-cluster-function check-tile-function check-flow

@@ -32,7 +32,7 @@ CLUSTER_DENSITY ?= 0.6
 CLUSTER_ENV = DESIGN=rxbf_cluster OUT=$(CLUSTER_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(CLUSTER_THREADS) SDC_FILE=$(CLUSTER_SDC)
 
-.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-clean
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-scan-sim cluster-clean
 
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
@@ -45,18 +45,18 @@ $(CLUSTER_DIR)/%.inputs: FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(CLUSTER_DIR)/1_synth.inputs: flow/cluster_synth.tcl flow/cluster.mk $(CLUSTER_RTL) $(TILE_RTL)
+$(CLUSTER_DIR)/1_synth.inputs: flow/synth.tcl flow/cluster.mk $(CLUSTER_RTL) $(TILE_RTL)
 $(CLUSTER_DIR)/2_floorplan.inputs: flow/cluster_floorplan.py $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_LEF)
 $(CLUSTER_DIR)/3_pdn.inputs: flow/pdn.tcl flow/cluster_pdn.tcl flow/platform.tcl $(CLUSTER_DIR)/2_floorplan.odb
-$(CLUSTER_DIR)/4_place.inputs: flow/cluster_place.tcl flow/cluster_image.tcl flow/platform.tcl $(CLUSTER_SDC) \
-  $(CLUSTER_DIR)/3_pdn.odb $(CLUSTER_TILE_LIB)
+$(CLUSTER_DIR)/4_place.inputs: flow/cluster_place.tcl flow/cluster_image.tcl flow/scan_swap.py flow/scan_stitch.py \
+  flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_DIR)/3_pdn.odb $(CLUSTER_TILE_LIB) $(TILE_DIR)/scan_chains.txt
 
 # 1. Synthesis, each tile a black box
 $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/1_synth.inputs
 	@mkdir -p $(CLUSTER_LOGS)
-	$(CLUSTER_ENV) RTL_FILES="$(CLUSTER_RTL)" TILE_RTL_FILES="$(TILE_RTL)" \
+	$(CLUSTER_ENV) RTL_FILES="$(CLUSTER_RTL)" BLOCK_TOP=rxbf_tile BLOCK_RTL_FILES="$(TILE_RTL)" \
 	  KEEP_MODULES="$(CLUSTER_KEEP_MODULES)" CLOCK_PERIOD_PS=1111 \
-	  $(YOSYS) -q -l $(CLUSTER_LOGS)/1_synth.log -c flow/cluster_synth.tcl
+	  $(YOSYS) -q -l $(CLUSTER_LOGS)/1_synth.log -c flow/synth.tcl
 
 # 2. Floorplan: die, tiles, keep-outs, stop regions, taps and pins
 $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/2_floorplan.inputs
@@ -69,13 +69,31 @@ $(CLUSTER_DIR)/3_pdn.odb: $(CLUSTER_DIR)/3_pdn.inputs
 	$(CLUSTER_ENV) CORNERS=SS PDN_PIN_LAYERS=M9 PDN_UPPER_TCL=flow/cluster_pdn.tcl \
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/3_pdn.log flow/pdn.tcl
 
-# 4. Placement, repaired at SS, and its picture
+# 4. Placement with full scan, repaired at SS, and its picture
+# As in the tile, the flops become scan flops before placement and the
+# chains are stitched between global placement and the repairs. The top's
+# chains run through the tiles' own chains, from the tile's description.
+CLUSTER_PLACE_ENV = $(CLUSTER_ENV) CORNERS=SS TILE_LIB=$(CLUSTER_TILE_LIB) CASE_PORTS="$(CLUSTER_CASE_PORTS)" \
+  PLACE_DENSITY=$(CLUSTER_DENSITY)
+
 $(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/4_place.inputs
-	$(CLUSTER_ENV) CORNERS=SS TILE_LIB=$(CLUSTER_TILE_LIB) CASE_PORTS="$(CLUSTER_CASE_PORTS)" \
-	  PLACE_DENSITY=$(CLUSTER_DENSITY) \
+	$(CLUSTER_ENV) $(CLUSTER_PYTHON) flow/scan_swap.py $(CLUSTER_DIR)/3_pdn.odb $(CLUSTER_DIR)/4_1_scan_swap.odb \
+	  > $(CLUSTER_LOGS)/4_1_scan_swap.log 2>&1 || { tail -n 20 $(CLUSTER_LOGS)/4_1_scan_swap.log; exit 1; }
+	$(CLUSTER_PLACE_ENV) PLACE_STEP=global PLACE_DB=$(CLUSTER_DIR)/4_1_scan_swap.odb \
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/4_2_global.log flow/cluster_place.tcl
+	$(CLUSTER_ENV) $(CLUSTER_PYTHON) flow/scan_stitch.py cluster $(CLUSTER_DIR)/4_2_global.odb \
+	  $(CLUSTER_DIR)/4_3_scan.odb $(CLUSTER_DIR)/scan_chains.txt $(TILE_DIR)/scan_chains.txt \
+	  > $(CLUSTER_LOGS)/4_3_scan_stitch.log 2>&1 || { tail -n 20 $(CLUSTER_LOGS)/4_3_scan_stitch.log; exit 1; }
+	$(CLUSTER_PLACE_ENV) PLACE_STEP=repair PLACE_DB=$(CLUSTER_DIR)/4_3_scan.odb \
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/4_place.log flow/cluster_place.tcl
 	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -gui \
 	  -log $(CLUSTER_LOGS)/4_image.log flow/cluster_image.tcl
+
+# Scan shift simulation of the placed cluster, every tile as its own placed netlist
+CLUSTER_SCAN_DB ?= $(CLUSTER_DIR)/4_place.odb
+cluster-scan-sim: $(CLUSTER_SCAN_DB) $(TILE_SCAN_DB) $(TILE_DIR)/scan_chains.txt
+	$(PYTHON) scripts/scan_shift_sim.py cluster --database $(CLUSTER_SCAN_DB) --chains $(CLUSTER_DIR)/scan_chains.txt \
+	  --tile-database $(TILE_SCAN_DB) --tile-chains $(TILE_DIR)/scan_chains.txt --work $(CLUSTER_DIR)/scan_sim
 
 cluster-clean:
 	rm -rf $(CLUSTER_DIR)

@@ -40,7 +40,7 @@ TILE_PLACE_DENSITY ?= 0.70
 TILE_ENV = DESIGN=rxbf_tile OUT=$(TILE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(THREADS) SDC_FILE=$(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-report tile-views tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-report tile-views tile-scan-sim tile-clean FORCE
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -65,7 +65,8 @@ $(TILE_DIR)/2_floorplan.inputs: STAGE_SETTINGS = $(TILE_CORE_ROWS) $(TILE_CORE_S
 $(TILE_DIR)/2_floorplan.inputs: flow/floorplan.tcl flow/tile_pins.py flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/1_synth.v
 $(TILE_DIR)/3_pdn.inputs: flow/pdn.tcl flow/platform.tcl $(TILE_DIR)/2_floorplan.odb
 $(TILE_DIR)/4_place.inputs: STAGE_SETTINGS = $(TILE_PLACE_DENSITY)
-$(TILE_DIR)/4_place.inputs: flow/place.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/3_pdn.odb
+$(TILE_DIR)/4_place.inputs: flow/place.tcl flow/scan_swap.py flow/scan_stitch.py flow/platform.tcl $(TILE_SDC) \
+  $(TILE_DIR)/3_pdn.odb
 $(TILE_DIR)/report.inputs: flow/report_place.tcl flow/layout_picture.py flow/platform.tcl $(TILE_SDC) \
   $(TILE_DIR)/4_place.odb
 $(TILE_DIR)/views.inputs: flow/views.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/4_place.odb
@@ -88,10 +89,32 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/2_floorplan.inputs
 $(TILE_DIR)/3_pdn.odb: $(TILE_DIR)/3_pdn.inputs
 	$(TILE_ENV) CORNERS= PDN_PIN_LAYERS=M6 $(OPENROAD_RUN) -log $(TILE_LOGS)/3_pdn.log flow/pdn.tcl
 
-# 4. Placement, repaired at SS
+# 4. Placement with full scan, repaired at SS
+# Every flop becomes its scan twin before placement, and the chains are
+# stitched by location between global placement and the repairs, so the
+# placement runs in two sessions around the stitching.
 $(TILE_DIR)/4_place.odb: $(TILE_DIR)/4_place.inputs
+	$(TILE_ENV) $(OPENROAD_PYTHON) flow/scan_swap.py $(TILE_DIR)/3_pdn.odb $(TILE_DIR)/4_1_scan_swap.odb \
+	  > $(TILE_LOGS)/4_1_scan_swap.log 2>&1 || { tail -n 20 $(TILE_LOGS)/4_1_scan_swap.log; exit 1; }
 	$(TILE_ENV) CORNERS="SS FF" TOP_LAYER=M6 PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
+	  PLACE_STEP=global PLACE_DB=$(TILE_DIR)/4_1_scan_swap.odb \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/4_2_global.log flow/place.tcl
+	$(TILE_ENV) $(OPENROAD_PYTHON) flow/scan_stitch.py tile $(TILE_DIR)/4_2_global.odb $(TILE_DIR)/4_3_scan.odb \
+	  $(TILE_DIR)/scan_chains.txt > $(TILE_LOGS)/4_3_scan_stitch.log 2>&1 \
+	  || { tail -n 20 $(TILE_LOGS)/4_3_scan_stitch.log; exit 1; }
+	$(TILE_ENV) CORNERS="SS FF" TOP_LAYER=M6 PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
+	  PLACE_STEP=repair PLACE_DB=$(TILE_DIR)/4_3_scan.odb \
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/4_place.log flow/place.tcl
+
+# The chain description comes with the placed database
+$(TILE_DIR)/scan_chains.txt: $(TILE_DIR)/4_place.odb ;
+
+# Scan shift simulation of the placed tile, and its check on broken chains
+TILE_SCAN_DB ?= $(TILE_DIR)/4_place.odb
+tile-scan-sim: $(TILE_SCAN_DB) $(TILE_DIR)/scan_chains.txt
+	$(PYTHON) scripts/scan_shift_sim.py tile --database $(TILE_SCAN_DB) --chains $(TILE_DIR)/scan_chains.txt \
+	  --work $(TILE_DIR)/scan_sim
+	$(PYTHON) scripts/test_scan_shift_sim.py $(TILE_SCAN_DB) $(TILE_DIR)/scan_chains.txt $(TILE_DIR)/scan_sim_broken
 
 # Placement reports and picture
 $(TILE_DIR)/reports/place.rpt: $(TILE_DIR)/report.inputs

@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 set out $::env(OUT)
-read_db $out/3_pdn.odb
+read_db $::env(PLACE_DB)
 set_parasitics_model
 set_dont_use $dont_use_cells
 
@@ -25,18 +25,26 @@ if {![check_setup -verbose]} {
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 
-# Netlist preparation
-# ABC's buffers are removed so that the resizer can buffer with placement.
-repair_tie_fanout [get_lib_pins TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
-remove_buffers
+# Placement runs in two sessions around the scan stitching. The first
+# session places the netlist globally and stops. flow/scan_stitch.py then
+# stitches the chains by location, and the second session repairs and
+# legalizes the stitched netlist.
+if {$::env(PLACE_STEP) eq "global"} {
+  # Netlist preparation
+  # ABC's buffers are removed so that the resizer can buffer with placement.
+  repair_tie_fanout [get_lib_pins TIELOx1_ASAP7_75t_L/L]
+  repair_tie_fanout [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+  remove_buffers
 
-# Port buffers, so that every switching port sees one cell of known drive
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+  # Port buffers, so that every switching port sees one cell of known drive
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
-# Global placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
+  # Global placement
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -pad_left 1 -pad_right 1
+  write_db $out/4_2_global.odb
+  exit
+}
 estimate_parasitics -placement
 
 # Electrical repair, then setup repair at SS

@@ -1,4 +1,4 @@
-# Yosys synthesis of one hardened level onto ASAP7 at the slow corner
+# Yosys synthesis of one level onto ASAP7 at the slow corner
 
 yosys -import
 
@@ -39,6 +39,14 @@ foreach path $liberty_files {
   read_liberty -lib -overwrite $path
 }
 
+# Hardened blocks below this level
+# A block is elaborated alone and emptied, so that this level instantiates a
+# black box with exactly the block's ports.
+if {[info exists ::env(BLOCK_TOP)] && $::env(BLOCK_TOP) ne ""} {
+  read_slang --top $::env(BLOCK_TOP) --ignore-assertions {*}$::env(BLOCK_RTL_FILES)
+  blackbox $::env(BLOCK_TOP)
+}
+
 # Elaborate
 read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
@@ -77,10 +85,15 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 
 # Units under their own module names, in place of the elaborated ones
-foreach module [tee -q -s result.string select -list-mod A:keep_hierarchy] {
+# A module kept in several copies (the cluster's stops and rows) keeps its
+# elaborated names, because the copies differ and cannot share one name.
+set kept [tee -q -s result.string select -list-mod A:keep_hierarchy]
+foreach module $kept {
   set plain [lindex [split $module \$] 0]
-  chtype -set $plain t:$module
-  yosys rename $module $plain
+  if {[llength [lsearch -all -glob $kept "$plain\$*"]] == 1} {
+    chtype -set $plain t:$module
+    yosys rename $module $plain
+  }
 }
 
 # Netlist and reports

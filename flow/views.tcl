@@ -8,16 +8,29 @@ set design $::env(DESIGN)
 set corner $::env(CORNERS)
 read_db $::env(VIEW_SOURCE)
 
+set views $out/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
+
 # Constraints without the driving cell, whose delay write_timing_model
-# would add to every arc
+# would add to every arc. A routed source is timed through its clock tree
+# with extracted parasitics, so its view states the insertion delay.
+set routed [expr {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)}]
 set ::rxbf_timing_view 1
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 set_parasitics_model
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # The abstract is the same at every corner, so the slow session writes it
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

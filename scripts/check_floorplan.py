@@ -75,6 +75,77 @@ def scan_ports(block, name):
     return sum(1 for term in block.getBTerms() if re.fullmatch(rf"{name}\[\d+\]", term.getName()))
 
 
+def chain_step(net, depth=0):
+    """The output that carries the chain on from net: a scan flop's QN, a
+    lockup latch's Q or a hardened block's scan_out, looking through buffers."""
+    buffers = []
+    for iterm in net.getITerms():
+        pin = iterm.getMTerm().getName()
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        if pin == "SI":
+            return inst.findITerm("QN")
+        if master.getName().startswith("DLL") and pin == "D":
+            return inst.findITerm("Q")
+        if master.isBlock() and pin.startswith("scan_in"):
+            return inst.findITerm(pin.replace("scan_in", "scan_out"))
+        if master.getName().startswith("BUF") and pin == "A":
+            buffers.append(inst.findITerm("Y"))
+    if depth < 40:
+        for output in buffers:
+            if output.getNet() is not None and (chain_step(output.getNet(), depth + 1) is not None
+                                               or any(term.getName().startswith("scan_out") for term in output.getNet().getBTerms())):
+                return chain_step(output.getNet(), depth + 1) or output
+    return None
+
+
+def chain_end(net, depth=0):
+    """The scan_out port that net reaches, through buffers."""
+    for term in net.getBTerms():
+        if term.getName().startswith("scan_out"):
+            return term.getName()
+    if depth < 40:
+        for iterm in net.getITerms():
+            if iterm.getInst().getMaster().getName().startswith("BUF") and iterm.getMTerm().getName() == "A":
+                output = iterm.getInst().findITerm("Y").getNet()
+                found = chain_end(output, depth + 1) if output is not None else None
+                if found:
+                    return found
+    return None
+
+
+def trace_chain(block, start):
+    """Cells from port scan_in[i] to a scan_out port, through buffers, SI
+    pins, lockup latches and the chains of hardened blocks. Returns (cells,
+    end port); buffers are not counted."""
+    net = block.findBTerm(start).getNet()
+    cells = 0
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        step = chain_step(net)
+        if step is None:
+            return cells, chain_end(net)
+        if step.getInst().getMaster().getName().startswith("BUF"):
+            return cells, chain_end(step.getNet())
+        cells += 1
+        net = step.getNet()
+    return cells, None
+
+
+def check_chains(block, target):
+    lengths = []
+    broken = []
+    for index in range(target):
+        cells, end = trace_chain(block, f"scan_in[{index}]")
+        lengths.append(cells)
+        if end != f"scan_out[{index}]":
+            broken.append(index)
+    ports = scan_ports(block, "scan_in") == target and scan_ports(block, "scan_out") == target
+    report("scan chains", ports and not broken and min(lengths) > 0,
+           f"{target} chains traced from scan_in to scan_out, cells {lengths}, broken {broken}")
+
+
 def on_track(block, layer, center):
     grid = block.findTrackGrid(layer)
     return grid is not None and center in grid.getGridY()
@@ -145,8 +216,7 @@ def check_tile(block, flow_dir):
     report("cells in core", not stray, f"{len(stray)} placed cells outside the core {stray[:3]}")
 
     # Scan chains and routing layers
-    chains = scan_ports(block, "scan_in")
-    report("scan chains", chains == TILE_CHAINS and scan_ports(block, "scan_out") == TILE_CHAINS, f"{chains} chain inputs (target {TILE_CHAINS})")
+    check_chains(block, TILE_CHAINS)
     layer = top_signal_layer(Path(flow_dir) / "flow.mk", r"TOP_LAYER=(M\d)")
     report("routing layers", layer == TILE_TOP_LAYER, f"top signal layer {layer} in flow.mk (target {TILE_TOP_LAYER})")
 
@@ -182,30 +252,32 @@ def check_cluster(block, flow_dir):
            f"pitch {sorted(p / dbu for p in pitches)} um, a multiple of {TRACK_STEP_UM} um")
     channels = [(a.yMin() - b.yMax()) / dbu for column in (left, right) for a, b in zip(column, column[1:])]
     report("channels", max(channels) <= CHANNEL_MAX_UM, f"widest channel {max(channels):.3f} um (at most {CHANNEL_MAX_UM})")
-    blocked = 0
+    # Channels carry no rows and no cells, so nothing can be placed there
+    occupied = 0
     for column in (left, right):
         for a, b in zip(column, column[1:]):
-            for blockage in block.getBlockages():
-                box = blockage.getBBox()
-                if box.yMin() <= b.yMax() and box.yMax() >= a.yMin() and box.xMin() <= a.xMin() and box.xMax() >= a.xMax():
-                    blocked += 1
-                    break
-    report("channel keep-outs", blocked == len(channels), f"{blocked} of {len(channels)} channels under a placement blockage")
+            x_min, x_max, y_min, y_max = a.xMin(), a.xMax(), b.yMax(), a.yMin()
+            overlaps = lambda box: box.xMin() < x_max and box.xMax() > x_min and box.yMin() < y_max and box.yMax() > y_min
+            rows = [row for row in block.getRows() if overlaps(row.getBBox())]
+            cells = [inst for inst in block.getInsts() if inst.isPlaced() and not inst.getMaster().isBlock() and overlaps(inst.getBBox())]
+            if rows or cells:
+                occupied += 1
+    report("channel keep-outs", occupied == 0, f"{len(channels) - occupied} of {len(channels)} channels without rows or cells")
 
     # Pin sides
     wrong_side = []
-    for term in block.getBTerms():
+    signals = [term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
+    for term in signals:
         want = next((side for side, patterns in CLUSTER_SIDES.items()
                      if any(re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", term.getName())) for pattern in patterns)), None)
         sides = {edge_of(box, die, dbu) for box in pin_boxes(term)}
         if want is None or sides != {want}:
             wrong_side.append(term.getName())
-    count = len(list(block.getBTerms()))
+    count = len(signals)
     report("pin sides", not wrong_side, f"{count - len(wrong_side)} of {count} on their planned edge {wrong_side[:4]}")
 
     # Scan chains and routing layers
-    chains = scan_ports(block, "scan_in")
-    report("scan chains", chains == CLUSTER_CHAINS and scan_ports(block, "scan_out") == CLUSTER_CHAINS, f"{chains} chain inputs (target {CLUSTER_CHAINS})")
+    check_chains(block, CLUSTER_CHAINS)
     layer = top_signal_layer(Path(flow_dir) / "cluster_place.tcl", r"set_routing_layers\s+.*-signal\s+\S+-(M\d)")
     report("routing layers", layer == CLUSTER_TOP_LAYER, f"top signal layer {layer} in cluster_place.tcl (target {CLUSTER_TOP_LAYER})")
 

@@ -20,3 +20,14 @@ name = "rxbf_tile"
 lef = "build/rxbf_tile/views/rxbf_tile.lef"
 gds = "build/rxbf_tile/6_final.gds"
 lib = { slow = "build/rxbf_tile/views/rxbf_tile_SS.lib", typical = "build/rxbf_tile/views/rxbf_tile_TT.lib", fast = "build/rxbf_tile/views/rxbf_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so the synthesised netlist has neither; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the scan chains enter a tile, transparent while the launching clock is low"
