@@ -52,3 +52,14 @@ clocks, so their hold figures are for information only.
      - not run
      - 1,692 of its own
      - cluster-place-1.rst
+   * - place-scan-1
+     - 5fe81e2
+     - both
+     - detailed placement with scan
+     - +69.85 tile, +13.26 top
+     - 0
+     - +4.67 tile
+     - not routed
+     - not run
+     - 61.3% tile utilization
+     - place-scan-1.rst

@@ -10,21 +10,22 @@ four beams per frame, one beam every 16 cycles at full rate.
 
 ![cluster after placement](runs/cluster-place-1.png)
 
-The design is not signed off. Both levels are placed at the full size and
-clock. Scan insertion, clock trees, routing and the sign-off runs after
+The design is not signed off. Both levels are placed with full scan at the
+full size and clock. Clock trees, routing, GDS and the sign-off runs after
 placement are the next work.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | tile WNS +75.3 ps, top +24.1 ps, at placement | tile-place-1 e38a8a8, cluster-place-1 c9b28d6 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | tile WNS +69.9 ps, top +13.3 ps, placed with scan, ideal clocks | place-scan-1 5fe81e2 |
 | throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | bench at c9b28d6 |
 | tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops, with `MULTIPLIERS` 4 | tile-synth-1 5ef27d9 |
 | top cells of its own | about 15,000 (limit 30,000) | 12,521 after synthesis | cluster-place-1 c9b28d6 |
-| tile utilization | 62% | 56.0% placed, 62.3% counting scan flops | tile-place-1 e38a8a8 |
+| tile utilization | 62% | 61.3% placed with scan | place-scan-1 5fe81e2 |
+| scan | full scan, 4 chains a tile, 9 at the top | stitched; shift simulation passes every chain at both levels | place-scan-1 5fe81e2 |
 | channels between tiles | at most 8 um | 2.064 um | cluster-place-1 c9b28d6 |
-| SLVT share | at most 35% at each level | tile 0.7%, top 1.2% (placement) | tile-place-1, cluster-place-1 |
+| SLVT share | at most 35% at each level | tile 0.7%, top 1.2% (placement before scan) | tile-place-1, cluster-place-1 |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 power | set in the flow, not routed yet | |
 | static IR drop | 3% per rail (tile 0.8%, top 2.2%) | not run | |
 | sign-off | SIGNOFF PASS at both levels in one run | not run; lock, design, bench, mutants and goals pass in CI | |
@@ -38,17 +39,20 @@ The tile came out well below its cell estimate at both multiplier counts.
 
 This is what CI runs (`.ci/run`). It checks the reference model and its
 cases, runs `signoff run --only lock,design,bench,mutants` at both levels
-(the cluster with its throughput goal), builds the tile through placement,
-runs `signoff run --early` on the placed tile and on the cluster's
-synthesised netlist, and holds the placed tile to the floorplan and scan
-targets with `scripts/check_floorplan.py`, whose own test shows it failing on
-a tile with a pin on the wrong edge. It takes about 20 minutes on 15 cores.
+(the cluster with its throughput goal), builds the tile and the cluster
+through placement with scan, runs `signoff run --early` on the placed tile and
+on the cluster's synthesised netlist, simulates a shift through every chain
+of the placed tile, and holds both placed levels to the floorplan and scan
+targets with `scripts/check_floorplan.py`. The shift simulation and the
+floorplan check are each shown failing on a broken input. CI took 14 to 17
+minutes on 15 cores.
 
 Other targets:
 
 | command | result |
 |---|---|
-| `make tile-place`, `make cluster-place` | each level through placement, a database per stage under `build/` |
+| `make tile-place`, `make cluster-place` | each level through placement with scan, a database per stage under `build/` |
+| `make tile-scan-sim`, `make cluster-scan-sim` | shift simulation through every chain of a placed level (the cluster's takes about 25 minutes) |
 | `make tile-views` | the tile's LEF abstract and Liberty views per corner |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -76,7 +80,17 @@ Python 3 and the ASAP7 platform of the OpenROAD flow scripts
 
 ## Open
 
-- Scan chains, clock trees, hold repair, routing, GDS and every sign-off
-  check after placement have not been run.
-- Three mutants survive the cluster's and the tile's draws with the bar met;
-  they are being answered with better tests.
+- Clock trees, hold repair, routing, GDS, the hand-off views from the routed
+  tile and every sign-off check after placement have not been run, so no
+  level has a whole `signoff run` yet. The scripts for the back end and for
+  the project's own sign-off checks (flat timing, four-state simulation,
+  SLVT share, clock tree) are being brought up and are not part of `make`
+  targets that have run to completion.
+- One mutant of the cluster's draw survives with the bar met: the hold path of
+  the register port's held write data (`rtl/cluster_reg_core.sv`). The held
+  value is reloaded on the edge before every access that reads it, so no
+  input sequence can expose the mutant. In the tile's draw a lost reset on the
+  stage-2 start register is proved equivalent when the machine is quiet and
+  can time out under load.
+- The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
+  cluster holds about 280,000 placed cells rather than 415,000.
