@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 
 include flow/flow.mk
 include flow/cluster.mk
+include scripts/checks.mk
 
 .PHONY: all check check-cluster-function check-tile-function check-flow model-check cases early-tile early-cluster floorplan-check
 
@@ -40,6 +41,7 @@ floorplan-check: $(TILE_DIR)/4_place.odb $(CLUSTER_DIR)/4_place.odb
 	$(PYTHON) scripts/test_check_floorplan.py $(TILE_DIR)/4_place.odb build/floorplan_check
 
 check-flow:
+	$(MAKE) four-state-sim test-four-state-sim
 	$(MAKE) early-tile tile-scan-sim
 	$(MAKE) tile-views
 	$(MAKE) early-cluster floorplan-check

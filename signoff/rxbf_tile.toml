@@ -52,3 +52,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so the synthesised netlist has neither; scan_out is tied low in the RTL"
+
+# Tile utilization of the specification, 62%, judged on the final layout
+# with two points either way for the rows that taps and fill round off
+[[goal]]
+figure = "utilisation_pct"
+min = 60.0
+max = 64.0
