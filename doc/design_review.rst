@@ -75,7 +75,8 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
      - The first tile area left 0.07 um2 per logic cell, below any ASAP7
        mix, so the tile would not fit at 62%.
      - The tile is sized from the measured cell area at 62%.
-     - first synthesis and placement record in runs/
+     - runs tile-synth-1 and tile-place-1 (2,290 um2 of cells, core sized
+       at 62% of the scan netlist)
    * - DR-9
      - medium
      - A tile height that was not a whole number of rows and a tile pitch
@@ -83,15 +84,17 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
        tile's pins off the top's tracks.
      - Tile height is a whole number of rows and the tile pitch is a
        multiple of 0.192 um.
-     - the floorplan check in CI
+     - the floorplan check in CI (tile pins on track, cluster pitch a
+       multiple of 0.192 um)
    * - DR-10
      - high
      - A short clock branch for the ring port registers failed the port
        register skew check and added hold skew.
      - One balanced tree reaches every tile register, and the top's tree
        matches the tile's insertion delay.
-     - not yet covered: tile clock tree and flat timing come with the first
-       routed run
+     - not yet covered. The first cluster tree, balanced to the tile view,
+       estimates 27.8 ps at worst (run backend-dev-1); flat timing on the
+       routed levels is still to run and stands in signoff/pending
    * - DR-11
      - note
      - Real partials cannot saturate a beam, and the three-multiply product

@@ -207,3 +207,28 @@ reset               effect
                     value. CTRL, STATUS, the
                     sequencer and the tiles are not affected.
 ==================  ================================================================
+
+Scan
+----
+
+Scan is full scan with muxed scan flops, inserted after synthesis. With
+``scan_en`` high every flop shifts from its scan input, and every clock gate
+is open. Every scan flop drives the chain from its inverting output, so a bit
+arrives at ``scan_out`` inverted once for each flop it passed, and a lockup
+latch does not invert.
+
+=========  ===========  ==========================================================
+chain      clock        cells, from ``scan_in`` to ``scan_out``
+=========  ===========  ==========================================================
+tile 0-3   ``clk``      about 698 flops each, ordered by location in bands from
+                        the south edge of the tile
+0 to 3     ``clk``      335 to 343 top flops, then chain c of tiles 0 to 7, with a
+                        lockup latch ahead of each tile (5,919 shift cycles)
+4 to 7     ``clk``      335 to 343 top flops, then chain c-4 of tiles 15 to 8,
+                        with a lockup latch ahead of each tile (5,919 cycles)
+8          ``cfg_clk``  the 87 ``cfg_clk`` flops of the register port
+=========  ===========  ==========================================================
+
+The exact order and inversion of every cell are written by the flow to
+``scan_chains.txt`` beside each level's placed database. No chain ends on the
+first stage of a synchronizer.

@@ -63,3 +63,14 @@ clocks, so their hold figures are for information only.
      - not run
      - 61.3% tile utilization
      - place-scan-1.rst
+   * - backend-dev-1
+     - not committed as databases
+     - both, before scan
+     - global route (tile in detailed route)
+     - -0.04 tile, +0.90 top
+     - -0.04 tile, 0 top
+     - +6.03 tile, -120.84 top
+     - routed globally
+     - not run
+     -
+     - backend-dev-1.rst
