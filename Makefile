@@ -7,9 +7,11 @@ SIGNOFF_JOBS ?= 4
 
 include flow/flow.mk
 include flow/cluster.mk
+include flow/backend.mk
+include flow/cluster_backend.mk
 include scripts/checks.mk
 
-.PHONY: all check check-cluster-function check-tile-function check-flow model-check cases early-tile early-cluster floorplan-check
+.PHONY: all signoff check check-cluster-function check-tile-function check-flow model-check cases early-tile early-cluster floorplan-check
 
 all: tile-place cluster-place
 
@@ -48,3 +50,10 @@ check-flow:
 
 # Everything that CI runs, in three parallel groups
 check: check-cluster-function check-tile-function check-flow
+
+# Release: both levels to GDS, the whole sign-off of each, then the own checks
+signoff: tile-gds tile-views-final
+	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_tile
+	$(MAKE) cluster-gds
+	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_cluster
+	$(MAKE) own-checks OWN_FROM=signoff

@@ -1,0 +1,64 @@
+# Physical flow of rxbf_tile after placement: clock tree, routing, fill, GDS
+# and the routed views. It uses the settings and stage rules of flow/flow.mk.
+
+# Clock tree and routing
+# Flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone,
+# so hold is repaired to 6 ps. Detailed routing starts only when global
+# routing leaves setup within 10 ps of closure.
+TILE_HOLD_MARGIN ?= 6
+TILE_ROUTE_SETUP_FLOOR ?= -10
+
+# Layout of the kit's cells, in place
+TILE_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TILE_CELL_LEF = $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+TILE_VIEWS_FINAL = $(TILE_DIR)/views_final
+
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views-final
+
+tile-cts: $(TILE_DIR)/5_1_cts.odb
+tile-route: $(TILE_DIR)/5_2_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
+tile-gds: $(TILE_DIR)/6_final.gds
+tile-views-final: $(TILE_VIEWS_FINAL)/rxbf_tile.lef
+
+# Stage inputs by content, as in flow/flow.mk
+$(TILE_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN)
+$(TILE_DIR)/5_1_cts.inputs: flow/cts.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/4_place.odb
+$(TILE_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN) $(TILE_ROUTE_SETUP_FLOOR)
+$(TILE_DIR)/5_2_route.inputs: flow/route.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
+$(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/platform.tcl flow/layout_picture.py $(TILE_SDC) \
+  $(TILE_DIR)/5_2_route.odb
+$(TILE_DIR)/6_gds.inputs: flow/stream_gds.py $(TILE_DIR)/6_final.def
+$(TILE_DIR)/views_final.inputs: flow/views.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb
+
+# 5.1 Clock tree, then setup repair at SS and hold repair at FF
+$(TILE_DIR)/5_1_cts.odb: $(TILE_DIR)/5_1_cts.inputs
+	@mkdir -p $(TILE_LOGS)
+	$(TILE_ENV) CORNERS="SS FF" HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_1_cts.log flow/cts.tcl
+
+# 5.2 Global route, repair, antenna check and detailed route
+$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_2_route.inputs
+	$(TILE_ENV) CORNERS="SS FF" HOLD_MARGIN=$(TILE_HOLD_MARGIN) ROUTE_SETUP_FLOOR=$(TILE_ROUTE_SETUP_FLOOR) \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_2_route.log flow/route.tcl
+
+# 6. Fill, final database, DEF and netlist, extracted timing and a picture
+$(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.inputs
+	$(TILE_ENV) CORNERS="SS FF" $(OPENROAD_RUN) -log $(TILE_LOGS)/6_final.log flow/finish.tcl
+	$(KLAYOUT_PYTHON) flow/layout_picture.py $(TILE_DIR)/reports/final_boxes.txt $(TILE_DIR)/reports/final.png
+
+# GDS through KLayout, with the kit's layer map and cell layouts
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_gds.inputs
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_DIR)/6_final.def \
+	  rxbf_tile $@ --lef $(TILE_TECH_LEF) $(TILE_CELL_LEF) --gds $(TILE_CELL_GDS) \
+	  > $(TILE_LOGS)/6_gds.log 2>&1
+
+# Routed abstract and timing views, one corner a session
+$(TILE_VIEWS_FINAL)/rxbf_tile.lef: $(TILE_DIR)/views_final.inputs
+	@mkdir -p $(TILE_VIEWS_FINAL)
+	for corner in SS TT FF; do \
+	  $(TILE_ENV) CORNERS=$$corner VIEW_SOURCE=$(TILE_DIR)/6_final.odb VIEW_DIR=$(TILE_VIEWS_FINAL) \
+	    VIEW_ROUTED=1 $(OPENROAD_RUN) -log $(TILE_LOGS)/views_final_$$corner.log flow/views.tcl || exit 1; \
+	done

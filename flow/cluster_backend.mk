@@ -1,0 +1,69 @@
+# Physical flow of rxbf_cluster after placement: clock trees, routing, fill,
+# GDS with the tiles. It uses the settings and stage rules of flow/flow.mk,
+# flow/cluster.mk and flow/backend.mk.
+
+# Tile views of the back end, the ones the cluster was placed with
+CLUSTER_TILE_VIEWS = $(patsubst %/,%,$(dir $(CLUSTER_TILE_LIB)))
+CLUSTER_TILE_LIBS = $(CLUSTER_TILE_VIEWS)/rxbf_tile_SS.lib $(CLUSTER_TILE_VIEWS)/rxbf_tile_FF.lib
+CLUSTER_TILE_GDS ?= $(TILE_DIR)/6_final.gds
+
+# Clock tree and routing
+# Hold is repaired to 5 ps, so that extraction and the tiles' final views
+# leave it positive. Detailed routing starts only when global routing leaves
+# setup within 10 ps of closure and no hold miss.
+CLUSTER_HOLD_MARGIN ?= 5
+CLUSTER_ROUTE_SETUP_FLOOR ?= -10
+
+CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) CORNERS="SS FF" TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
+  HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
+
+.PHONY: cluster-cts cluster-route cluster-final cluster-gds
+
+cluster-cts: $(CLUSTER_DIR)/5_1_cts.odb
+cluster-route: $(CLUSTER_DIR)/5_2_route.odb
+cluster-final: $(CLUSTER_DIR)/6_final.odb
+cluster-gds: $(CLUSTER_DIR)/6_final.gds
+
+# Stage inputs by content, with the settings that each stage takes
+CLUSTER_BACKEND_STAGES = 5_1_cts 5_2_route 6_final 6_gds
+$(CLUSTER_BACKEND_STAGES:%=$(CLUSTER_DIR)/%.inputs): FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The views are written together with the abstract
+$(CLUSTER_TILE_LIBS): $(CLUSTER_TILE_LEF) ;
+
+$(CLUSTER_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(CLUSTER_HOLD_MARGIN) $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/5_1_cts.inputs: flow/cluster_cts.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
+  $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/4_place.odb
+$(CLUSTER_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(CLUSTER_HOLD_MARGIN) $(CLUSTER_ROUTE_SETUP_FLOOR) $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/5_2_route.inputs: flow/cluster_route.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
+  $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_1_cts.odb
+$(CLUSTER_DIR)/6_final.inputs: STAGE_SETTINGS = $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/6_final.inputs: flow/cluster_finish.tcl flow/cluster_tile_clock.tcl flow/cluster_final_image.tcl \
+  flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb
+$(CLUSTER_DIR)/6_gds.inputs: flow/stream_gds.py $(CLUSTER_DIR)/6_final.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS)
+
+# 5.1 Register trees, the tile branch balanced against the stops, then
+# setup repair at SS and hold repair at FF
+$(CLUSTER_DIR)/5_1_cts.odb: $(CLUSTER_DIR)/5_1_cts.inputs
+	@mkdir -p $(CLUSTER_LOGS)
+	$(CLUSTER_BACKEND_ENV) $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_1_cts.log flow/cluster_cts.tcl
+
+# 5.2 Global route, repair and detailed route
+$(CLUSTER_DIR)/5_2_route.odb: $(CLUSTER_DIR)/5_2_route.inputs
+	$(CLUSTER_BACKEND_ENV) ROUTE_SETUP_FLOOR=$(CLUSTER_ROUTE_SETUP_FLOOR) \
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_route.log flow/cluster_route.tcl
+
+# 6. Fill, final database, DEF and netlist, extracted timing and a picture
+$(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v: $(CLUSTER_DIR)/6_final.inputs
+	$(CLUSTER_BACKEND_ENV) $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/6_final.log flow/cluster_finish.tcl
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -gui \
+	  -log $(CLUSTER_LOGS)/6_image.log flow/cluster_final_image.tcl
+
+# GDS through KLayout, each tile from the tile's own GDS
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_gds.inputs
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CLUSTER_DIR)/6_final.def \
+	  rxbf_cluster $@ --lef $(TILE_TECH_LEF) $(TILE_CELL_LEF) $(CLUSTER_TILE_LEF) \
+	  --gds $(TILE_CELL_GDS) $(CLUSTER_TILE_GDS) > $(CLUSTER_LOGS)/6_gds.log 2>&1

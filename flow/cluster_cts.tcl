@@ -1,0 +1,255 @@
+# Clock trees of the cluster, the tile clock pins balanced against the stops, then setup and hold repair
+
+source flow/platform.tcl
+set out $::env(OUT)
+set reports $out/reports
+file mkdir $reports
+foreach corner $corners {
+  read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
+}
+read_db $out/4_place.odb
+set_parasitics_model
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tiles by index
+set tiles {}
+for {set index 0} {$index < 16} {incr index} {
+  set inst [$block findInst u_tile_$index]
+  if {$inst eq "NULL"} {
+    error "no instance u_tile_$index"
+  }
+  lappend tiles $inst
+}
+
+# Tile insertion delay from the views
+source flow/cluster_tile_clock.tcl
+set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
+
+# Tile clock pins off the clk net
+# Left on it, the tree builder gives the tiles a macro tree of their own and
+# balances it against the registers with hundreds of delay buffers, clocking
+# the tiles up to 1 ns apart. The pins get a branch of their own instead,
+# once the register tree stands.
+set clock_net [[$block findBTerm clk] getNet]
+foreach inst $tiles {
+  [$inst findITerm clk] disconnect
+}
+
+# Register trees of clk and cfg_clk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+report_cts -out_file $reports/cts.rpt
+detailed_placement
+estimate_parasitics -placement
+
+# Tap of the tile branch
+# The trunk from the clk pin runs through single buffers down to the first
+# net that branches. The tile branch starts there, so the stops and the
+# tiles share the trunk and its variation.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set tap $clock_net
+while {[llength [set loads [net_loads $tap]]] == 1} {
+  set driver [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set tap [[$driver findITerm Y] getNet]
+}
+puts "tile branch tap: net [$tap getName], [llength [net_loads $tap]] loads"
+
+# Tile branch
+# A binary tree down the central lane of the spine, from the middle of the
+# columns to each pair of rows, each row and each tile pin, so every tile
+# sees the same buffers and the same wire. Rows pair tiles r and 15-r.
+set spine_left [[[lindex $tiles 0] getBBox] xMax]
+set spine_right [[[lindex $tiles 15] getBBox] xMin]
+set lane_x [expr {($spine_left + $spine_right) / 2.0 / $dbu}]
+set pin_y {}
+foreach inst $tiles {
+  set box [[$inst findITerm clk] getBBox]
+  lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+foreach inst $tiles {
+  [$inst findITerm clk] connect $tap
+}
+estimate_parasitics -placement
+
+proc branch_buffer {name tile_indices x} {
+  global pin_y
+  set pins {}
+  set y 0.0
+  foreach index $tile_indices {
+    lappend pins [get_pins u_tile_$index/clk]
+    set y [expr {$y + [lindex $pin_y $index] / [llength $tile_indices]}]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  return [get_full_name $buffer]
+}
+
+set rows {}
+for {set row 0} {$row < 8} {incr row} {
+  lappend rows [list $row [expr {15 - $row}]]
+}
+# insert_buffer appends a number to each name that it is given.
+set branch_root [branch_buffer tile_clock_root [concat {*}$rows] $lane_x]
+for {set half 0} {$half < 2} {incr half} {
+  branch_buffer tile_clock_half_$half [concat {*}[lrange $rows [expr {4 * $half}] [expr {4 * $half + 3}]]] $lane_x
+}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  branch_buffer tile_clock_quarter_$quarter [concat {*}[lrange $rows [expr {2 * $quarter}] [expr {2 * $quarter + 1}]]] \
+    $lane_x
+}
+set tile_buffers {}
+for {set index 0} {$index < 16} {incr index} {
+  set side [expr {$index < 8 ? -0.5 : 0.5}]
+  lappend tile_buffers [branch_buffer tile_clock_$index [list $index] [expr {$lane_x + $side}]]
+}
+detailed_placement
+
+# Arrivals without derates
+# The tiles are balanced on nominal delays, which is how the view states
+# their insertion delay.
+set neighbours [tile_neighbour_pins]
+unset_timing_derate
+estimate_parasitics -placement
+
+# Delay on the register side while a tile is late
+# Each step puts one more buffer between the tap and every register load,
+# so the stops move later together and the tile branch keeps its place.
+set register_loads [lmap iterm [net_loads $tap] {
+  if {[[$iterm getInst] getName] eq $branch_root} continue
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+set tap_location [list $lane_x [lindex $pin_y 0]]
+foreach iterm [$tap getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    set box [[$iterm getInst] getBBox]
+    set tap_location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
+set register_steps 0
+while 1 {
+  set late 0.0
+  foreach row [tile_skews $neighbours $insertion] {
+    set late [expr {max($late, [lindex $row 0 2])}]
+  }
+  if {$late <= 5.0} {
+    break
+  }
+  if {[incr register_steps] > 20} {
+    error [format "tiles still %.1f ps late after 20 register delay steps" $late]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $register_loads -location $tap_location \
+    -buffer_name tile_balance_register -net_name tile_balance_register]
+  set register_loads [list [get_pins [get_full_name $buffer]/A]]
+  estimate_parasitics -placement
+}
+
+# Delay on the tile side while a tile is early
+set tile_steps 0
+for {set round 1} {$round <= 20} {incr round} {
+  set added 0
+  set skews [tile_skews $neighbours $insertion]
+  for {set index 0} {$index < 16} {incr index} {
+    if {[lindex $skews $index 0 2] < -10.0} {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [get_pins [lindex $tile_buffers $index]/A] \
+        -buffer_name tile_balance_$index -net_name tile_balance_$index]
+      lset tile_buffers $index [get_full_name $buffer]
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  incr tile_steps $added
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Tile balance report
+set worst [report_tile_skews $reports/cts_tiles.rpt \
+  "Tile clock pins against their stops after the tree, placement parasitics (ps)" $neighbours $insertion]
+puts "register delay steps $register_steps, tile delay steps $tile_steps"
+if {$worst > 30.0} {
+  error [format "stop to tile skew %.1f ps is over 30 ps" $worst]
+}
+
+# cfg_clk tree in the north strip
+# Its registers sit at the east end of the north strip, and no buffer of
+# its tree may stand lower than the top edge of the tile columns.
+set north_base 0
+foreach inst $tiles {
+  set north_base [expr {max($north_base, [[$inst getBBox] yMax])}]
+}
+set pending [list [[$block findBTerm cfg_clk] getNet]]
+set cfg_cells 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    incr cfg_cells
+    if {[lindex [$inst getLocation] 1] < $north_base} {
+      error "cfg_clk reaches [$inst getName] below the north strip"
+    }
+    # The tree builder's dummy loads are buffers with an open output.
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+}
+puts "cfg_clk: $cfg_cells cells, all in the north strip"
+
+# Port budgets follow the tree
+# The SDC measures the mean clock arrival at the registers only once the
+# tree is built, so it is read again here, derates included.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -setup > $reports/cts_skew_before_repair.rpt
+
+# Setup repair at SS, then hold at FF
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+estimate_parasitics -placement
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Summary over both corners, setup from SS and hold from FF
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+report_clock_latency -scenes SS > $reports/cts_latency.rpt
+report_clock_latency -scenes FF >> $reports/cts_latency.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $out/5_1_cts.odb
