@@ -81,11 +81,14 @@ Python 3 and the ASAP7 platform of the OpenROAD flow scripts
 ## Open
 
 - Clock trees, hold repair, routing, GDS, the hand-off views from the routed
-  tile and every sign-off check after placement have not been run, so no
-  level has a whole `signoff run` yet. The scripts for the back end and for
-  the project's own sign-off checks (flat timing, four-state simulation,
-  SLVT share, clock tree) are being brought up and are not part of `make`
-  targets that have run to completion.
+  tile and every sign-off check after placement have not been run to the
+  end, so no level has a whole `signoff run` yet. The back-end stages reached
+  global routing in development runs (runs/backend-dev-1.rst). `make signoff`,
+  the release command, chains the back end, both whole sign-off runs and the
+  own checks (`scripts/checks.mk`), but has not run. Its figures that are not
+  met yet stand in `signoff/pending`.
+- The tile and cluster back-end scripts still repeat each other in places
+  (routing, fill and clock-tree reporting), and should share one script each.
 - One mutant of the cluster's draw survives with the bar met: the hold path of
   the register port's held write data (`rtl/cluster_reg_core.sv`). The held
   value is reloaded on the edge before every access that reads it, so no
