@@ -24,7 +24,7 @@ cases:
 
 # Function: lock, design, bench and mutants at both levels
 check-cluster-function: model-check
-	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,goals --out build/signoff/ci_cluster
+	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_cluster
 
 check-tile-function:
 	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_tile
@@ -46,7 +46,7 @@ check-flow:
 	$(MAKE) four-state-sim test-four-state-sim
 	$(MAKE) early-tile tile-scan-sim
 	$(MAKE) tile-views
-	$(MAKE) early-cluster floorplan-check
+	$(MAKE) early-cluster floorplan-check CLUSTER_TILE_VIEW_DIR=$(TILE_DIR)/views
 
 # Everything that CI runs, in three parallel groups
 check: check-cluster-function check-tile-function check-flow

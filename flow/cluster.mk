@@ -13,8 +13,13 @@ CLUSTER_RTL = $(TILE_PKG) \
 CLUSTER_SDC = constraints/rxbf_cluster.func.sdc
 
 # Tile views from the tile flow
-CLUSTER_TILE_LEF = $(TILE_DIR)/views/rxbf_tile.lef
-CLUSTER_TILE_LIB = $(TILE_DIR)/views/rxbf_tile_SS.lib
+# The release takes the routed tile's abstract and timing views, whose
+# obstructions reach the tile's routes and whose arcs carry its clock tree.
+# CI, which stops at placement, gives the placed tile's views instead
+# (CLUSTER_TILE_VIEW_DIR=$(TILE_DIR)/views).
+CLUSTER_TILE_VIEW_DIR ?= $(TILE_DIR)/views_final
+CLUSTER_TILE_LEF = $(CLUSTER_TILE_VIEW_DIR)/rxbf_tile.lef
+CLUSTER_TILE_LIB = $(CLUSTER_TILE_VIEW_DIR)/rxbf_tile_SS.lib
 
 # Synthesis
 # The stops of the tiles and the control rows stay modules. Flat, Yosys

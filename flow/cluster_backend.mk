@@ -3,29 +3,35 @@
 # flow/cluster.mk and flow/backend.mk.
 
 # Tile views of the back end, the ones the cluster was placed with
-CLUSTER_TILE_VIEWS = $(patsubst %/,%,$(dir $(CLUSTER_TILE_LIB)))
+CLUSTER_TILE_VIEWS = $(CLUSTER_TILE_VIEW_DIR)
 CLUSTER_TILE_LIBS = $(CLUSTER_TILE_VIEWS)/rxbf_tile_SS.lib $(CLUSTER_TILE_VIEWS)/rxbf_tile_FF.lib
 CLUSTER_TILE_GDS ?= $(TILE_DIR)/6_final.gds
 
 # Clock tree and routing
-# Hold is repaired to 5 ps, so that extraction and the tiles' final views
-# leave it positive. Detailed routing starts only when global routing leaves
-# setup within 10 ps of closure and no hold miss.
-CLUSTER_HOLD_MARGIN ?= 5
+# Setup is repaired to 10 ps and hold to 15 ps, because extraction after
+# detailed routing read both up to 17 ps worse than the global route's
+# estimate. Detailed routing starts only when global routing leaves setup
+# within 10 ps of closure and no hold miss.
+CLUSTER_SETUP_MARGIN ?= 10
+CLUSTER_HOLD_MARGIN ?= 15
 CLUSTER_ROUTE_SETUP_FLOOR ?= -10
+# Detailed routing layers, signal then clock: global routes start at M2 and
+# the detailed router may use M1 for pin access; M8 and M9 carry the mesh.
+CLUSTER_ROUTE_LAYERS = M1-M7 M4-M7
 
 CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) CORNERS="SS FF" TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
-  HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
+  SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
 
-.PHONY: cluster-cts cluster-route cluster-final cluster-gds
+.PHONY: cluster-cts cluster-global cluster-route cluster-final cluster-gds
 
 cluster-cts: $(CLUSTER_DIR)/5_1_cts.odb
+cluster-global: $(CLUSTER_DIR)/5_2_global.odb
 cluster-route: $(CLUSTER_DIR)/5_2_route.odb
 cluster-final: $(CLUSTER_DIR)/6_final.odb
 cluster-gds: $(CLUSTER_DIR)/6_final.gds
 
 # Stage inputs by content, with the settings that each stage takes
-CLUSTER_BACKEND_STAGES = 5_1_cts 5_2_route 6_final 6_gds
+CLUSTER_BACKEND_STAGES = 5_1_cts 5_2_global 5_2_route 6_final 6_gds
 $(CLUSTER_BACKEND_STAGES:%=$(CLUSTER_DIR)/%.inputs): FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE,$^); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
@@ -34,12 +40,15 @@ $(CLUSTER_BACKEND_STAGES:%=$(CLUSTER_DIR)/%.inputs): FORCE
 # The views are written together with the abstract
 $(CLUSTER_TILE_LIBS): $(CLUSTER_TILE_LEF) ;
 
-$(CLUSTER_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(CLUSTER_HOLD_MARGIN) $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(CLUSTER_SETUP_MARGIN) $(CLUSTER_HOLD_MARGIN) $(CLUSTER_TILE_VIEWS)
 $(CLUSTER_DIR)/5_1_cts.inputs: flow/cluster_cts.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
   $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/4_place.odb
-$(CLUSTER_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(CLUSTER_HOLD_MARGIN) $(CLUSTER_ROUTE_SETUP_FLOOR) $(CLUSTER_TILE_VIEWS)
-$(CLUSTER_DIR)/5_2_route.inputs: flow/cluster_route.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
+$(CLUSTER_DIR)/5_2_global.inputs: STAGE_SETTINGS = $(CLUSTER_SETUP_MARGIN) $(CLUSTER_HOLD_MARGIN) $(CLUSTER_ROUTE_SETUP_FLOOR) \
+  $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/5_2_global.inputs: flow/cluster_route.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
   $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_1_cts.odb
+$(CLUSTER_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(CLUSTER_ROUTE_LAYERS)
+$(CLUSTER_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(CLUSTER_DIR)/5_2_global.odb
 $(CLUSTER_DIR)/6_final.inputs: STAGE_SETTINGS = $(CLUSTER_TILE_VIEWS)
 $(CLUSTER_DIR)/6_final.inputs: flow/cluster_finish.tcl flow/cluster_tile_clock.tcl flow/cluster_final_image.tcl \
   flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb
@@ -51,10 +60,14 @@ $(CLUSTER_DIR)/5_1_cts.odb: $(CLUSTER_DIR)/5_1_cts.inputs
 	@mkdir -p $(CLUSTER_LOGS)
 	$(CLUSTER_BACKEND_ENV) $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_1_cts.log flow/cluster_cts.tcl
 
-# 5.2 Global route, repair and detailed route
-$(CLUSTER_DIR)/5_2_route.odb: $(CLUSTER_DIR)/5_2_route.inputs
+# 5.2 Global route and repair, then detailed route from the saved global route
+$(CLUSTER_DIR)/5_2_global.odb: $(CLUSTER_DIR)/5_2_global.inputs
 	$(CLUSTER_BACKEND_ENV) ROUTE_SETUP_FLOOR=$(CLUSTER_ROUTE_SETUP_FLOOR) \
-	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_route.log flow/cluster_route.tcl
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_global.log flow/cluster_route.tcl
+
+$(CLUSTER_DIR)/5_2_route.odb: $(CLUSTER_DIR)/5_2_route.inputs
+	$(CLUSTER_ENV) ROUTE_SIGNAL_LAYERS=$(word 1,$(CLUSTER_ROUTE_LAYERS)) ROUTE_CLOCK_LAYERS=$(word 2,$(CLUSTER_ROUTE_LAYERS)) \
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_route.log flow/detail_route.tcl
 
 # 6. Fill, final database, DEF and netlist, extracted timing and a picture
 $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v: $(CLUSTER_DIR)/6_final.inputs

@@ -88,6 +88,9 @@ foreach inst $tiles {
 }
 estimate_parasitics -placement
 
+# insert_buffer appends a number to each name that it is given. A buffer
+# and its net take different stems, because Verilog readers refuse a net
+# and a cell of one name.
 proc branch_buffer {name tile_indices x} {
   global pin_y
   set pins {}
@@ -97,7 +100,7 @@ proc branch_buffer {name tile_indices x} {
     set y [expr {$y + [lindex $pin_y $index] / [llength $tile_indices]}]
   }
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   return [get_full_name $buffer]
 }
 
@@ -105,7 +108,6 @@ set rows {}
 for {set row 0} {$row < 8} {incr row} {
   lappend rows [list $row [expr {15 - $row}]]
 }
-# insert_buffer appends a number to each name that it is given.
 set branch_root [branch_buffer tile_clock_root [concat {*}$rows] $lane_x]
 for {set half 0} {$half < 2} {incr half} {
   branch_buffer tile_clock_half_$half [concat {*}[lrange $rows [expr {4 * $half}] [expr {4 * $half + 3}]]] $lane_x
@@ -155,7 +157,7 @@ while 1 {
     error [format "tiles still %.1f ps late after 20 register delay steps" $late]
   }
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $register_loads -location $tap_location \
-    -buffer_name tile_balance_register -net_name tile_balance_register]
+    -buffer_name tile_balance_register -net_name tile_balance_register_net]
   set register_loads [list [get_pins [get_full_name $buffer]/A]]
   estimate_parasitics -placement
 }
@@ -169,7 +171,7 @@ for {set round 1} {$round <= 20} {incr round} {
     if {[lindex $skews $index 0 2] < -10.0} {
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
         -load_pins [get_pins [lindex $tile_buffers $index]/A] \
-        -buffer_name tile_balance_$index -net_name tile_balance_$index]
+        -buffer_name tile_balance_$index -net_name tile_balance_${index}_net]
       lset tile_buffers $index [get_full_name $buffer]
       incr added
     }
@@ -228,9 +230,11 @@ estimate_parasitics -placement
 report_clock_skew -setup > $reports/cts_skew_before_repair.rpt
 
 # Setup repair at SS, then hold at FF
+# Both keep a margin, because detailed routing and extraction moved the
+# gated branches of the tree by up to 17 ps against the free ones.
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 estimate_parasitics -placement

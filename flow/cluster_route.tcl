@@ -1,4 +1,5 @@
-# Global route of the cluster, repair on its parasitics, then detailed route
+# Global route of the cluster and repair on its parasitics. Detailed routing
+# is a stage of its own (flow/detail_route.tcl), so that it restarts from here.
 
 source flow/platform.tcl
 set out $::env(OUT)
@@ -32,13 +33,27 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Setup repair at SS, then hold at FF with the margin of the tree stage
-repair_timing -setup -repair_tns 100
+# Setup repair at SS, then hold at FF, with the margins of the tree stage
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Setup again on the legal placement
+# Legalizing moved hold buffers up to 12 um in the crowded beam output
+# region, which cost the beam_ready paths 27 ps of setup. This repair
+# resizes and swaps threshold flavours but removes no buffer, so that the
+# hold repair stands, and the hold repair after it catches what the
+# resizing sped up.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
@@ -60,39 +75,12 @@ report_tile_skews $reports/grt_tiles.rpt "Tile clock pins against their stops at
   [tile_neighbour_pins] $insertion
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
-write_db $out/5_2_global.odb
 
 # Detailed routing starts only with timing nearly met, because the router
-# takes most of the run and repair after it costs another route.
+# takes most of the run and repair after it costs another route. A rejected
+# database is kept for diagnosis under another name.
 if {$setup_wns < $::env(ROUTE_SETUP_FLOOR) || $hold_wns < 0} {
+  write_db $out/5_2_global_rejected.odb
   error [format "global route leaves setup WNS %.1f ps and hold WNS %.1f ps" $setup_wns $hold_wns]
 }
-
-# Antennas
-# The kit has no antenna rules and no diode cell, so there is nothing to
-# repair, and the check must find nothing.
-check_antennas -report_file $reports/grt_antennas.rpt
-
-# Detailed route
-# Signals may also use M1 here, for pin access and short jogs, and never M8
-# or M9.
-set_routing_layers -signal M1-M7 -clock M4-M7
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
-
-# Every signal net with more than one pin must have wires
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-}
-report_design_area
-
-write_db $out/5_2_route.odb
+write_db $out/5_2_global.odb

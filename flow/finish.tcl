@@ -9,9 +9,16 @@ set block [ord::get_db_block]
 
 # Fill
 # Every gap left in the rows takes a decap or filler cell, widest first, so
-# that the wells, implants and rails run unbroken. The taps stay in place.
-set fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
-filler_placement [lmap name $fill_masters { string cat $name _ASAP7_75t_R }]
+# that the wells, implants and rails run unbroken. The filler placer matches
+# each gap to the threshold implant of its neighbours, so it is offered the
+# cells of all three flavours. The taps stay in place.
+set fill_masters {}
+foreach flavor {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
@@ -53,7 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 set summary [open $reports/final.rpt w]
-puts $summary "Routed rxbf_tile, extracted parasitics"
+puts $summary "Final rxbf_tile, extracted parasitics"
 puts $summary [format "  setup WNS at SS          %8s ps" [sta::format_time [sta::worst_slack_scene $slow max] 1]]
 puts $summary [format "  setup TNS at SS          %8s ps" [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 1]]
 puts $summary [format "  hold WNS at FF           %8s ps" [sta::format_time [sta::worst_slack_scene $fast min] 1]]
