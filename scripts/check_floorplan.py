@@ -10,10 +10,10 @@ from pathlib import Path
 import odb
 
 # Targets
-# Placed tile utilization is held below the 62% of the plan plus the room
-# that scan, the clock tree and repair take later, and above the point where
-# the core would be larger than the logic needs.
-TILE_UTILIZATION = (55.0, 64.0)
+# Placed tile utilization, the placed scan netlist against the core, is the
+# specification's 62% within two points, since the core is whole rows and
+# sites. The clock tree and repair add to it later, on the final layout.
+TILE_UTILIZATION = (60.0, 64.0)
 TRACK_STEP_UM = 0.192
 CHANNEL_MAX_UM = 8.0
 TILE_CHAINS = 4

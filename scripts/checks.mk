@@ -51,14 +51,15 @@ endif
 OWN_RESULTS = grep -E '^(PASS|FAIL|FIGURE|netlists|cells|parasitics|shift|clocks|tile view|flat timing|clock tree)'
 
 .PHONY: own-checks own-checks-tile own-checks-cluster own-checks-tests \
-  four-state-sim flat-timing slvt-tile slvt-cluster clock-tree-tile clock-tree-cluster floorplan-cluster \
+  four-state-sim flat-timing floorplan-tile scan-sim-tile scan-sim-cluster slvt-tile slvt-cluster clock-tree-tile clock-tree-cluster floorplan-cluster \
   test-four-state-sim test-flat-timing test-check-slvt test-check-clock-tree test-check-channels
 
-# Tile utilization is judged by signoff, as the utilisation_pct of the final
-# tile against its goal, so no script here measures it.
+# The specification's tile utilization is the placed tile's, which
+# floorplan-tile holds; signoff holds the final tile's to the goal of
+# signoff/rxbf_tile.toml.
 own-checks: own-checks-tile own-checks-cluster
-own-checks-tile: slvt-tile clock-tree-tile
-own-checks-cluster: four-state-sim slvt-cluster clock-tree-cluster floorplan-cluster flat-timing
+own-checks-tile: slvt-tile clock-tree-tile floorplan-tile scan-sim-tile
+own-checks-cluster: four-state-sim slvt-cluster clock-tree-cluster floorplan-cluster flat-timing scan-sim-cluster
 own-checks-tests: test-four-state-sim test-check-slvt test-check-clock-tree test-check-channels test-flat-timing
 
 # Placed levels as netlists with estimated parasitics
@@ -101,6 +102,20 @@ clock-tree-tile clock-tree-cluster: clock-tree-%:
 	  $(OWN_RESULTS) $$log; \
 	done; \
 	exit $$failed
+
+# Scan shift through every chain of each level's final netlist, the top's
+# chains through the tiles' own
+scan-sim-tile:
+	$(PYTHON) scripts/scan_shift_sim.py tile --database $(OWN_TILE_DB) --chains $(TILE_DIR)/scan_chains.txt \
+	  --work $(OWN_DIR)/scan_tile
+
+scan-sim-cluster:
+	$(PYTHON) scripts/scan_shift_sim.py cluster --database $(OWN_CLUSTER_DB) --chains $(CLUSTER_DIR)/scan_chains.txt \
+	  --tile-database $(OWN_TILE_DB) --tile-chains $(TILE_DIR)/scan_chains.txt --work $(OWN_DIR)/scan_cluster
+
+# Placed tile utilization, pin sides and chains
+floorplan-tile:
+	$(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit -python scripts/check_floorplan.py tile $(TILE_DIR)/4_place.odb
 
 # Channels between tiles, with the rest of the cluster floorplan
 floorplan-cluster:

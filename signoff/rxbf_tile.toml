@@ -53,9 +53,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so the synthesised netlist has neither; scan_out is tied low in the RTL"
 
-# Tile utilization of the specification, 62%, judged on the final layout
-# with two points either way for the rows that taps and fill round off
+# Tile utilization
+# The specification's 62% is the floorplan's figure: the placed scan
+# netlist against the core, which scripts/check_floorplan.py holds on the
+# placed tile. The clock tree and the hold buffers of the back end add about
+# six points to it (tile-route-1). On the final layout the project holds it
+# between that figure and 70%, its own bound for a clean detailed route.
 [[goal]]
 figure = "utilisation_pct"
 min = 60.0
-max = 64.0
+max = 70.0
