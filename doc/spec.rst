@@ -427,8 +427,12 @@ flop counted as the scan flop that will replace it.
      - 56.0%
 
 Placement removes the 1,659 buffers of synthesis and repair puts fewer back,
-so the placed area is below the synthesised one. Scan insertion will add
-about 203 um2, and the clock tree and hold repair will add more.
+so the placed area is below the synthesised one. With scan the placed tile
+stands at 61.3% (place-scan-1). The 62% of the specification is this
+figure, the placed scan netlist against the core, and
+``scripts/check_floorplan.py`` holds it between 60% and 64%. The clock tree
+(about 141 um2) and 1,320 hold buffers (96 um2) take the final layout to
+67.3% (tile-route-1), which the sign-off goal holds below 70%.
 
 The tile is well below the first estimate of 25,000 cells. It holds 15,890
 logic cells, about 64% of the estimate, and 2,290 um2 of cells against the

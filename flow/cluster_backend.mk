@@ -15,23 +15,32 @@ CLUSTER_TILE_GDS ?= $(TILE_DIR)/6_final.gds
 CLUSTER_SETUP_MARGIN ?= 10
 CLUSTER_HOLD_MARGIN ?= 15
 CLUSTER_ROUTE_SETUP_FLOOR ?= -10
-# Detailed routing layers, signal then clock: global routes start at M2 and
-# the detailed router may use M1 for pin access; M8 and M9 carry the mesh.
-CLUSTER_ROUTE_LAYERS = M1-M7 M4-M7
+# Detailed routing layers, signal then clock, M8 and M9 carrying the mesh
+# No signal wire runs on M1, because the decap cells that fill the rows
+# after routing have M1 shapes of their own. Wires there shorted 302 nets
+# to decap cells in a development layout.
+CLUSTER_ROUTE_LAYERS = M2-M7 M4-M7
+
+# Timing ECO targets in ps, and the slack that a swap must leave on the
+# other side
+CLUSTER_ECO_HOLD_TARGET ?= 3
+CLUSTER_ECO_SETUP_TARGET ?= 3
+CLUSTER_ECO_GUARD ?= 25
 
 CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) CORNERS="SS FF" TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
   SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
 
-.PHONY: cluster-cts cluster-global cluster-route cluster-final cluster-gds
+.PHONY: cluster-cts cluster-global cluster-route cluster-final cluster-eco cluster-gds cluster-views-final handoff
 
 cluster-cts: $(CLUSTER_DIR)/5_1_cts.odb
 cluster-global: $(CLUSTER_DIR)/5_2_global.odb
 cluster-route: $(CLUSTER_DIR)/5_2_route.odb
 cluster-final: $(CLUSTER_DIR)/6_final.odb
+cluster-eco: $(CLUSTER_DIR)/6_eco.odb
 cluster-gds: $(CLUSTER_DIR)/6_final.gds
 
 # Stage inputs by content, with the settings that each stage takes
-CLUSTER_BACKEND_STAGES = 5_1_cts 5_2_global 5_2_route 6_final 6_gds
+CLUSTER_BACKEND_STAGES = 5_1_cts 5_2_global 5_2_route 6_final 6_eco 6_gds views_final
 $(CLUSTER_BACKEND_STAGES:%=$(CLUSTER_DIR)/%.inputs): FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE,$^); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
@@ -52,7 +61,11 @@ $(CLUSTER_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(CLUST
 $(CLUSTER_DIR)/6_final.inputs: STAGE_SETTINGS = $(CLUSTER_TILE_VIEWS)
 $(CLUSTER_DIR)/6_final.inputs: flow/cluster_finish.tcl flow/cluster_tile_clock.tcl flow/cluster_final_image.tcl \
   flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb
-$(CLUSTER_DIR)/6_gds.inputs: flow/stream_gds.py $(CLUSTER_DIR)/6_final.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS)
+$(CLUSTER_DIR)/6_eco.inputs: STAGE_SETTINGS = $(CLUSTER_ECO_HOLD_TARGET) $(CLUSTER_ECO_SETUP_TARGET) $(CLUSTER_ECO_GUARD) \
+  $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) \
+  $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.spef
+$(CLUSTER_DIR)/6_gds.inputs: flow/stream_gds.py $(CLUSTER_DIR)/6_eco.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS)
 
 # 5.1 Register trees, the tile branch balanced against the stops, then
 # setup repair at SS and hold repair at FF
@@ -75,8 +88,50 @@ $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v: 
 	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -gui \
 	  -log $(CLUSTER_LOGS)/6_image.log flow/cluster_final_image.tcl
 
+# 6.1 Timing ECO on the filled layout: threshold swaps, which keep every
+# wire, for what extraction leaves of hold at FF and setup at SS
+$(CLUSTER_DIR)/6_final.spef: $(CLUSTER_DIR)/6_final.odb ;
+
+$(CLUSTER_DIR)/6_eco.odb $(CLUSTER_DIR)/6_eco.def $(CLUSTER_DIR)/6_eco.v: $(CLUSTER_DIR)/6_eco.inputs
+	$(CLUSTER_BACKEND_ENV) ECO_SOURCE=$(CLUSTER_DIR)/6_final.odb ECO_SPEF=$(CLUSTER_DIR)/6_final.spef \
+	  ECO_HOLD_TARGET=$(CLUSTER_ECO_HOLD_TARGET) ECO_SETUP_TARGET=$(CLUSTER_ECO_SETUP_TARGET) ECO_GUARD=$(CLUSTER_ECO_GUARD) \
+	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/6_eco.log flow/eco_timing.tcl
+
 # GDS through KLayout, each tile from the tile's own GDS
 $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_gds.inputs
-	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CLUSTER_DIR)/6_final.def \
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CLUSTER_DIR)/6_eco.def \
 	  rxbf_cluster $@ --lef $(TILE_TECH_LEF) $(TILE_CELL_LEF) $(CLUSTER_TILE_LEF) \
 	  --gds $(TILE_CELL_GDS) $(CLUSTER_TILE_GDS) > $(CLUSTER_LOGS)/6_gds.log 2>&1
+
+# Hand-off views of the cluster: abstract with its pin order and Liberty for
+# each corner, one corner a session, with the tiles by their own views
+CLUSTER_VIEWS_FINAL = $(CLUSTER_DIR)/views_final
+cluster-views-final: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef
+
+$(CLUSTER_DIR)/views_final.inputs: STAGE_SETTINGS = $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/views_final.inputs: flow/views.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) \
+  $(CLUSTER_TILE_VIEWS)/rxbf_tile_TT.lib $(CLUSTER_DIR)/6_eco.odb
+
+$(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef: $(CLUSTER_DIR)/views_final.inputs
+	@mkdir -p $(CLUSTER_VIEWS_FINAL)
+	for corner in SS TT FF; do \
+	  $(CLUSTER_ENV) CORNERS=$$corner TILE_VIEWS=$(CLUSTER_TILE_VIEWS) VIEW_SOURCE=$(CLUSTER_DIR)/6_eco.odb \
+	    VIEW_DIR=$(CLUSTER_VIEWS_FINAL) VIEW_ROUTED=1 \
+	    $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/views_final_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# Everything that chip integration takes, in one folder
+HANDOFF_DIR = build/handoff
+handoff: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_DIR)/6_final.gds $(TILE_VIEWS_FINAL)/rxbf_tile.lef \
+  $(TILE_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(CLUSTER_DIR)/6_final.gds $(HANDOFF_DIR)/rxbf_cluster.gds
+	cp $(CLUSTER_DIR)/6_eco.v $(HANDOFF_DIR)/rxbf_cluster.v
+	cp $(CLUSTER_DIR)/6_final.spef $(HANDOFF_DIR)/rxbf_cluster.spef
+	cp $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_VIEWS_FINAL)/rxbf_cluster_*.lib $(HANDOFF_DIR)/
+	cp constraints/rxbf_cluster.func.sdc constraints/rxbf_cluster.scan_shift.sdc $(HANDOFF_DIR)/
+	cp $(TILE_DIR)/6_final.gds $(HANDOFF_DIR)/rxbf_tile.gds
+	cp $(TILE_DIR)/6_final.v $(HANDOFF_DIR)/rxbf_tile.v
+	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/rxbf_tile.spef
+	cp $(TILE_VIEWS_FINAL)/rxbf_tile.lef $(TILE_VIEWS_FINAL)/rxbf_tile_*.lib $(HANDOFF_DIR)/
+	cp constraints/rxbf_tile.func.sdc constraints/rxbf_tile.scan_shift.sdc $(HANDOFF_DIR)/

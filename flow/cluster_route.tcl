@@ -20,6 +20,14 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Vertical layers at the spine's south end
+# Where the spine meets the beam output strip, eight gcells of M3, M5 and M7
+# overflowed at 25% and the router iterated for 25 minutes without clearing
+# them. At 15% on the vertical layers it routes in seconds.
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M7 0.15
+
 # Global route
 # global_route stops on any overflow that its congestion iterations leave,
 # so detailed routing never starts on an overflowed route.
@@ -27,7 +35,12 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 
 # Electrical repair
+# The functional SDC holds scan_en by case analysis, which leaves its nets
+# without slews, so repair would pass over them. It runs with scan_en free,
+# since sign-off judges slew on every net.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

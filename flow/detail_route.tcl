@@ -12,9 +12,9 @@ read_db $out/5_2_global.odb
 # repair, and the check must find nothing.
 check_antennas -report_file $reports/grt_antennas.rpt
 
-# Detailed route on the layers that the level gives: signals may use M1
-# for pin access and short jogs. detailed_route takes no layer options in
-# this OpenROAD (DRT-0509), so set_routing_layers sets them.
+# Detailed route on the layers that the level gives
+# detailed_route takes no layer options in this OpenROAD (DRT-0509), so
+# set_routing_layers sets them.
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt

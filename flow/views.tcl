@@ -6,6 +6,9 @@ source flow/platform.tcl
 set out $::env(OUT)
 set design $::env(DESIGN)
 set corner $::env(CORNERS)
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
+}
 read_db $::env(VIEW_SOURCE)
 
 set views $out/views

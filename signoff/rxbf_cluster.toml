@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/rxbf_cluster/1_synth.v"
-odb = "build/rxbf_cluster/6_final.odb"
+odb = "build/rxbf_cluster/6_eco.odb"
 gds = "build/rxbf_cluster/6_final.gds"
 
 [[mode]]
@@ -22,19 +22,24 @@ gds = "build/rxbf_tile/6_final.gds"
 lib = { slow = "build/rxbf_tile/views_final/rxbf_tile_SS.lib", typical = "build/rxbf_tile/views_final/rxbf_tile_TT.lib", fast = "build/rxbf_tile/views_final/rxbf_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so the synthesised netlist has neither; scan_out is tied low in the RTL"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so the synthesised netlist has neither; scan_out is tied low in the RTL, and each tile's scan_in, tied low there too, is driven by its chain after stitching"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where the scan chains enter a tile, transparent while the launching clock is low"
 
-# Package bumps, one of each rail on a staggered 50 um grid, each where an
-# M9 strap crosses an M8 strap of its own net
+# Power on the workload's full-rate window, with the configuration loaded
+# at the signed-off cfg_clk period of 10 ns. Package bumps, one of each rail
+# on a staggered 50 um grid, each where an M9 strap crosses an M8 strap of
+# its own net.
 [power]
+workload = "+test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [
   ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0],
   ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0],
