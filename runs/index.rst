@@ -74,3 +74,58 @@ clocks, so their hold figures are for information only.
      - not run
      -
      - backend-dev-1.rst
+   * - cluster-route-1
+     - a73176d and scratch changes
+     - rxbf_cluster, development
+     - detailed route, trial tile view
+     - -5.7 (extracted)
+     -
+     - -12.0 (extracted)
+     - 0
+     - not run
+     -
+     - cluster-route-1.rst
+   * - tile-route-1
+     - a73176d
+     - rxbf_tile
+     - GDS
+     - +13.0 (extracted)
+     - 0
+     - +2.3 (extracted)
+     - 0
+     - 0 router violations
+     - 2,692.5 (67.3%)
+     - tile-route-1.rst
+   * - tile-signoff-1
+     - a73176d
+     - rxbf_tile
+     - whole sign-off, FAIL (gatesim, goals, record)
+     - +15.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 2,692.5 (67.3%)
+     - tile-signoff-1.rst
+   * - tile-signoff-2
+     - 88d354c
+     - rxbf_tile
+     - whole sign-off, PASS
+     - +15.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 2,692.5 (67.3%)
+     - tile-signoff-2.rst
+   * - cluster-trial-1
+     - 88d354c, development layout
+     - rxbf_cluster
+     - sign-off checks after layout
+     - -13.0
+     -
+     - -12.0
+     - 0
+     - not finished
+     -
+     - cluster-trial-1.rst
