@@ -8,6 +8,13 @@
 TILE_HOLD_MARGIN ?= 6
 TILE_ROUTE_SETUP_FLOOR ?= -10
 
+# Timing ECO on the routed tile
+# Hold is raised to 8 ps at FF by threshold swaps, for the 4 to 6 ps that
+# flat timing reads worse inside a tile. A swap must leave 25 ps of setup.
+TILE_ECO_HOLD_TARGET ?= 8
+TILE_ECO_SETUP_TARGET ?= 3
+TILE_ECO_GUARD ?= 25
+
 # Layout of the kit's cells, in place
 TILE_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TILE_CELL_LEF = $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -15,11 +22,12 @@ TILE_CELL_GDS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 
 TILE_VIEWS_FINAL = $(TILE_DIR)/views_final
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-views-final
+.PHONY: tile-cts tile-route tile-final tile-eco tile-gds tile-views-final
 
 tile-cts: $(TILE_DIR)/5_1_cts.odb
 tile-route: $(TILE_DIR)/5_2_route.odb
 tile-final: $(TILE_DIR)/6_final.odb
+tile-eco: $(TILE_DIR)/6_eco.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-views-final: $(TILE_VIEWS_FINAL)/rxbf_tile.lef
 
@@ -30,8 +38,10 @@ $(TILE_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN) $(TILE_ROUTE_
 $(TILE_DIR)/5_2_route.inputs: flow/route.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
 $(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/platform.tcl flow/layout_picture.py $(TILE_SDC) \
   $(TILE_DIR)/5_2_route.odb
-$(TILE_DIR)/6_gds.inputs: flow/stream_gds.py $(TILE_DIR)/6_final.def
-$(TILE_DIR)/views_final.inputs: flow/views.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb
+$(TILE_DIR)/6_eco.inputs: STAGE_SETTINGS = $(TILE_ECO_HOLD_TARGET) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_GUARD)
+$(TILE_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef
+$(TILE_DIR)/6_gds.inputs: flow/stream_gds.py $(TILE_DIR)/6_eco.def
+$(TILE_DIR)/views_final.inputs: flow/views.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_eco.odb
 
 # 5.1 Clock tree, then setup repair at SS and hold repair at FF
 $(TILE_DIR)/5_1_cts.odb: $(TILE_DIR)/5_1_cts.inputs
@@ -49,9 +59,18 @@ $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.inputs
 	$(TILE_ENV) CORNERS="SS FF" $(OPENROAD_RUN) -log $(TILE_LOGS)/6_final.log flow/finish.tcl
 	$(KLAYOUT_PYTHON) flow/layout_picture.py $(TILE_DIR)/reports/final_boxes.txt $(TILE_DIR)/reports/final.png
 
+# 6.1 Timing ECO on the filled layout by threshold swaps, which keep every
+# wire
+$(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
+
+$(TILE_DIR)/6_eco.odb $(TILE_DIR)/6_eco.def $(TILE_DIR)/6_eco.v: $(TILE_DIR)/6_eco.inputs
+	$(TILE_ENV) CORNERS="SS FF" ECO_SOURCE=$(TILE_DIR)/6_final.odb ECO_SPEF=$(TILE_DIR)/6_final.spef \
+	  ECO_HOLD_TARGET=$(TILE_ECO_HOLD_TARGET) ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_GUARD=$(TILE_ECO_GUARD) \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/6_eco.log flow/eco_timing.tcl
+
 # GDS through KLayout, with the kit's layer map and cell layouts
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_gds.inputs
-	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_DIR)/6_final.def \
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_DIR)/6_eco.def \
 	  rxbf_tile $@ --lef $(TILE_TECH_LEF) $(TILE_CELL_LEF) --gds $(TILE_CELL_GDS) \
 	  > $(TILE_LOGS)/6_gds.log 2>&1
 
@@ -59,6 +78,6 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_gds.inputs
 $(TILE_VIEWS_FINAL)/rxbf_tile.lef: $(TILE_DIR)/views_final.inputs
 	@mkdir -p $(TILE_VIEWS_FINAL)
 	for corner in SS TT FF; do \
-	  $(TILE_ENV) CORNERS=$$corner VIEW_SOURCE=$(TILE_DIR)/6_final.odb VIEW_DIR=$(TILE_VIEWS_FINAL) \
+	  $(TILE_ENV) CORNERS=$$corner VIEW_SOURCE=$(TILE_DIR)/6_eco.odb VIEW_DIR=$(TILE_VIEWS_FINAL) \
 	    VIEW_ROUTED=1 $(OPENROAD_RUN) -log $(TILE_LOGS)/views_final_$$corner.log flow/views.tcl || exit 1; \
 	done

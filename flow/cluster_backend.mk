@@ -79,7 +79,7 @@ $(CLUSTER_DIR)/5_2_global.odb: $(CLUSTER_DIR)/5_2_global.inputs
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_global.log flow/cluster_route.tcl
 
 $(CLUSTER_DIR)/5_2_route.odb: $(CLUSTER_DIR)/5_2_route.inputs
-	$(CLUSTER_ENV) ROUTE_SIGNAL_LAYERS=$(word 1,$(CLUSTER_ROUTE_LAYERS)) ROUTE_CLOCK_LAYERS=$(word 2,$(CLUSTER_ROUTE_LAYERS)) \
+	$(CLUSTER_ENV) CORNERS= ROUTE_SIGNAL_LAYERS=$(word 1,$(CLUSTER_ROUTE_LAYERS)) ROUTE_CLOCK_LAYERS=$(word 2,$(CLUSTER_ROUTE_LAYERS)) \
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_route.log flow/detail_route.tcl
 
 # 6. Fill, final database, DEF and netlist, extracted timing and a picture
@@ -131,7 +131,7 @@ handoff: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_DIR)/6_final.gds $(TI
 	cp $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_VIEWS_FINAL)/rxbf_cluster_*.lib $(HANDOFF_DIR)/
 	cp constraints/rxbf_cluster.func.sdc constraints/rxbf_cluster.scan_shift.sdc $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/6_final.gds $(HANDOFF_DIR)/rxbf_tile.gds
-	cp $(TILE_DIR)/6_final.v $(HANDOFF_DIR)/rxbf_tile.v
+	cp $(TILE_DIR)/6_eco.v $(HANDOFF_DIR)/rxbf_tile.v
 	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/rxbf_tile.spef
 	cp $(TILE_VIEWS_FINAL)/rxbf_tile.lef $(TILE_VIEWS_FINAL)/rxbf_tile_*.lib $(HANDOFF_DIR)/
 	cp constraints/rxbf_tile.func.sdc constraints/rxbf_tile.scan_shift.sdc $(HANDOFF_DIR)/

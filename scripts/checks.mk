@@ -18,8 +18,8 @@ OWN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_FROM ?= final
 OWN_SIGNOFF_DIR ?= build/signoff
 ifeq ($(OWN_FROM),final)
-OWN_TILE_DB = $(TILE_DIR)/6_final.odb
-OWN_TILE_NETLIST = $(TILE_DIR)/6_final.v
+OWN_TILE_DB = $(TILE_DIR)/6_eco.odb
+OWN_TILE_NETLIST = $(TILE_DIR)/6_eco.v
 OWN_TILE_SPEF = $(TILE_DIR)/6_final.spef
 OWN_CLUSTER_DB = $(CLUSTER_DIR)/6_eco.odb
 OWN_CLUSTER_NETLIST = $(CLUSTER_DIR)/6_eco.v

@@ -3,7 +3,7 @@ design = "designs/rxbf_tile.json"
 
 [files]
 synth = "build/rxbf_tile/1_synth.v"
-odb = "build/rxbf_tile/6_final.odb"
+odb = "build/rxbf_tile/6_eco.odb"
 gds = "build/rxbf_tile/6_final.gds"
 
 [[mode]]
