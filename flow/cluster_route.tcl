@@ -37,9 +37,11 @@ estimate_parasitics -global_routing
 # Electrical repair
 # The functional SDC holds scan_en by case analysis, which leaves its nets
 # without slews, so repair would pass over them. It runs with scan_en free,
-# since sign-off judges slew on every net.
+# since sign-off judges slew on every net. The scan_en nets of the stops
+# read up to 8% more slew extracted than here (cluster-route-2), so repair
+# keeps a 20% margin under the limit.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 detailed_placement

@@ -7,7 +7,7 @@ set out $::env(OUT)
 set design $::env(DESIGN)
 set corner $::env(CORNERS)
 if {[info exists ::env(TILE_VIEWS)]} {
-  read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
+  read_liberty $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
 }
 read_db $::env(VIEW_SOURCE)
 

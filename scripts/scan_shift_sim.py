@@ -4,6 +4,7 @@ import argparse
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -112,11 +113,15 @@ def top_ports(netlist, top):
 # The kit ships RVT models alone. Each L or SL cell of the netlists becomes a
 # wrapper around its RVT twin. A flop or latch output gets a 20 ps delay,
 # because with none a flop behind a clock gate sees its neighbour's new
-# value on the same edge.
+# value on the same edge. An RVT flop or latch takes a wrapper of its own
+# for the same delay, under the name RD, which the netlist copies are given.
 def flavor_wrappers(netlists, target):
+    sequential_rvt = re.compile(r"^(\s*)((?:DFF|SDF|DLL|DHL)\w*)_ASAP7_75t_R(\s)", re.M)
+    for netlist in netlists:
+        netlist.write_text(sequential_rvt.sub(r"\1\2_ASAP7_75t_RD\3", netlist.read_text()))
     used = set()
     for netlist in netlists:
-        used |= set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", netlist.read_text(), re.M))
+        used |= set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL|RD)\s", netlist.read_text(), re.M))
     headers = {}
     for group in MODEL_GROUPS:
         for model in MODEL_DIR.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v"):
@@ -300,7 +305,8 @@ def main():
 
     netlists = []
     if arguments.netlist:
-        netlist = Path(arguments.netlist)
+        netlist = work / Path(arguments.netlist).name
+        shutil.copyfile(arguments.netlist, netlist)
     else:
         netlist = work / f"{TOPS[level]}.v"
         write_netlist(Path(arguments.database or level_dir / "4_place.odb"), netlist, work)
@@ -309,7 +315,8 @@ def main():
     tile_chains = None
     if level == "cluster":
         if arguments.tile_netlist:
-            tile_netlist = Path(arguments.tile_netlist)
+            tile_netlist = work / "rxbf_tile.v"
+            shutil.copyfile(arguments.tile_netlist, tile_netlist)
         else:
             tile_netlist = work / "rxbf_tile.v"
             write_netlist(Path(arguments.tile_database), tile_netlist, work)
