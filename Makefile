@@ -54,6 +54,6 @@ check: check-cluster-function check-tile-function check-flow
 # Release: both levels to GDS, the whole sign-off of each, then the own checks
 signoff: tile-gds tile-views-final
 	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_tile
-	$(MAKE) cluster-gds
+	$(MAKE) cluster-gds cluster-views-final
 	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_cluster
-	$(MAKE) own-checks OWN_FROM=signoff
+	$(MAKE) -k own-checks OWN_FROM=signoff

@@ -92,9 +92,12 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
        register skew check and added hold skew.
      - One balanced tree reaches every tile register, and the top's tree
        matches the tile's insertion delay.
-     - not yet covered. The first cluster tree, balanced to the tile view,
-       estimates 27.8 ps at worst (run backend-dev-1); flat timing on the
-       routed levels is still to run and stands in signoff/pending
+     - the tile's port registers lie within 28.9 ps of its mean arrival
+       (tile-signoff-3, clocks check). At the top the own clock tree check
+       and flat timing across both final netlists measure the pairs, and
+       both still miss: tile pins against their stops up to 48.2 ps and
+       ring skew up to 88.5 ps at SS against 30 ps (cluster-signoff-1,
+       signoff/pending)
    * - DR-11
      - note
      - Real partials cannot saturate a beam, and the three-multiply product

@@ -7,54 +7,44 @@ core clock, and delivers four beams for each frame of 64 samples at its south
 edge. A host programs it through a register port on its east edge, on a
 100 MHz clock of its own. The cluster is a hard block of 194.928 x 393.930 um
 on ASAP7. It holds sixteen hardened tiles (``rxbf_tile``) and the logic of the
-top level, about 278,000 placed cells in all, and no memory macros. Signals
-route on M1 to M7, and M8 and M9 carry its power mesh.
+top level, about 300,000 placed cells in all, and no memory macros. Signals
+route on M2 to M7, and M8 and M9 carry its power mesh.
 
 The pins and registers are specified in the Ocala-RXBF interface document,
 and operation in the Ocala-RXBF specification, whose Floorplan, Clocking and
 reset distribution, Power grid and Timing budgets sections derive the figures
-used here. Those figures come from the placement runs of 2026-12-20
-(tile-place-1 and cluster-place-1). Scan insertion, the clock trees, routing
-and IR analysis have not been run yet.
+used here. The routed figures come from the runs of 2026-12-21 (runs/).
 
 Hand-off views
 --------------
 
+``make handoff`` builds every view below from a clean checkout and gathers
+them in ``build/handoff/``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 16 84
 
    * - view
      - content
-     - state now
    * - GDS
-     - tile and cluster layout
-     - comes with routing
+     - ``rxbf_cluster.gds`` with the tiles' layout in it, and
+       ``rxbf_tile.gds``, both streamed by KLayout from the final DEF
    * - LEF abstract
-     - outline, signal pins in the order below, supply pins on M9,
-       obstructions
-     - the tile's, from its placed database, feeds the cluster flow. The
-       cluster's comes with its routed database.
+     - outline, signal pins in the order below, supply pins on M9 (tile:
+       M6), obstructions over every routed layer
    * - Liberty
      - one view for each of SS, TT and FF, each written in a session with
-       only that corner loaded
-     - the tile's, from its placed database, with ideal clocks. The
-       cluster's comes with its routed database.
+       only that corner loaded, from the extracted layout. The tile's views
+       are written without the SDC's input driving cell. The cluster's views
+       still carry it (BUFx4 on every input), so their input arcs include
+       that cell's delay and make hold at the SoC level look better than it is.
    * - netlist
-     - Verilog of each level
-     - synthesised netlists of both levels. The final netlists come with
-       routing.
+     - Verilog of each level after its timing ECO, without fill and taps
    * - SPEF
-     - parasitics for each corner
-     - comes with routing
+     - extracted parasitics of each level, one set of rules for every corner
    * - SDC
      - functional and scan shift modes of each level
-     - in the repository
-
-At present the build holds the placement-stage databases of both levels and
-the tile's placement-based LEF and Liberty views. Those views have no clock
-insertion delay, so they serve the placement of the cluster but not its
-sign-off.
 
 Pins
 ----

@@ -632,9 +632,9 @@ notes.
 Clocking and reset distribution
 -------------------------------
 
-Neither clock tree has been built yet. Both placement runs time with ideal
-clocks, and the timing views of the tile have no insertion delay. This section
-describes the trees that the clock tree steps will build.
+The figures of this section come from the routed layouts, tile-route-1 with
+its timing ECO (tile-signoff-3) and cluster-route-2 with its first sign-off
+(cluster-signoff-1).
 
 Core clock
 ~~~~~~~~~~
@@ -647,6 +647,10 @@ port-register skew check at tile sign-off. The tile therefore has one
 insertion delay, and its timing view written after the tree states it at the
 ``clk`` pin. Clock nets route on M4 to M6, and the flow estimates them with
 the resistance of M5 (19 ohm/um) instead of the kit's default of 51 ohm/um.
+The tree has 443 buffers (BUFx12f at the root) for 2,791 flops behind 76
+clock gates. Its mean arrival at the flops is 214.0 ps at SS, 155.0 ps at TT
+and 122.6 ps at FF, the arrivals spread over 45.7 ps at SS, and the ring
+port registers lie within 28.9 ps of the mean.
 
 The top's tree starts at the ``clk`` pin on the north edge at the spine centre
 (x = 97.452 um, on M5) and runs down the central lane of the spine on M4 to
@@ -658,6 +662,20 @@ corner. Both the pick-off path (``S_(k-1)`` to the capture register) and the
 inject path (tile output registers to ``S_k``) rely on this. The skew is
 measured by flat timing across both levels, because sign-off times the top
 against the Liberty view of the tile and does not compare the two.
+
+The tree builder makes the register trees of the top with the tile pins
+taken off the clock net. The tiles then get a branch of their own, a binary
+tree down the central lane of the spine (middle of the columns, pairs of
+rows, rows, one buffer a tile) that starts on the trunk's first branching
+net. Each tile's pin arrival plus the tile's insertion delay, taken as the
+middle of its view's clock tree path (157.9 ps at SS, 93.1 ps at FF), is
+balanced to the mean arrival of the stop registers on its two ring paths,
+by buffers at the tap while the tiles are late and in front of a tile's own
+buffer while it is early. After global routing the tile pins stood within
+13.3 ps of that target (cluster-route-2). Flat timing across both final
+netlists reads the skew between the ``ring_inject`` register of a tile and
+the stop register that it steers at up to 64.2 ps at FF, against the 30 ps
+allowed, so this balance does not yet meet the plan (signoff/pending).
 
 Configuration clock
 ~~~~~~~~~~~~~~~~~~~
