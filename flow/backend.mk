@@ -7,6 +7,8 @@
 # routing leaves setup within 10 ps of closure.
 TILE_HOLD_MARGIN ?= 6
 TILE_ROUTE_SETUP_FLOOR ?= -10
+# Detailed routing layers, signal then clock, as for global routing
+TILE_ROUTE_LAYERS = M2-M6 M4-M6
 
 # Timing ECO on the routed tile
 # Hold is raised to 8 ps at FF by threshold swaps, for the 4 to 6 ps that
@@ -22,9 +24,10 @@ TILE_CELL_GDS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 
 TILE_VIEWS_FINAL = $(TILE_DIR)/views_final
 
-.PHONY: tile-cts tile-route tile-final tile-eco tile-gds tile-views-final
+.PHONY: tile-cts tile-global tile-route tile-final tile-eco tile-gds tile-views-final
 
 tile-cts: $(TILE_DIR)/5_1_cts.odb
+tile-global: $(TILE_DIR)/5_2_global.odb
 tile-route: $(TILE_DIR)/5_2_route.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-eco: $(TILE_DIR)/6_eco.odb
@@ -34,8 +37,10 @@ tile-views-final: $(TILE_VIEWS_FINAL)/rxbf_tile.lef
 # Stage inputs by content, as in flow/flow.mk
 $(TILE_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN)
 $(TILE_DIR)/5_1_cts.inputs: flow/cts.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/4_place.odb
-$(TILE_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN) $(TILE_ROUTE_SETUP_FLOOR)
-$(TILE_DIR)/5_2_route.inputs: flow/route.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
+$(TILE_DIR)/5_2_global.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN) $(TILE_ROUTE_SETUP_FLOOR)
+$(TILE_DIR)/5_2_global.inputs: flow/route.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
+$(TILE_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(TILE_ROUTE_LAYERS)
+$(TILE_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(TILE_DIR)/5_2_global.odb
 $(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/platform.tcl flow/layout_picture.py $(TILE_SDC) \
   $(TILE_DIR)/5_2_route.odb
 $(TILE_DIR)/6_eco.inputs: STAGE_SETTINGS = $(TILE_ECO_HOLD_TARGET) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_GUARD)
@@ -49,10 +54,14 @@ $(TILE_DIR)/5_1_cts.odb: $(TILE_DIR)/5_1_cts.inputs
 	$(TILE_ENV) CORNERS="SS FF" HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_1_cts.log flow/cts.tcl
 
-# 5.2 Global route, repair, antenna check and detailed route
-$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_2_route.inputs
+# 5.2 Global route and repair, then detailed route from the saved global route
+$(TILE_DIR)/5_2_global.odb: $(TILE_DIR)/5_2_global.inputs
 	$(TILE_ENV) CORNERS="SS FF" HOLD_MARGIN=$(TILE_HOLD_MARGIN) ROUTE_SETUP_FLOOR=$(TILE_ROUTE_SETUP_FLOOR) \
-	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_2_route.log flow/route.tcl
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_2_global.log flow/route.tcl
+
+$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_2_route.inputs
+	$(TILE_ENV) CORNERS= ROUTE_SIGNAL_LAYERS=$(word 1,$(TILE_ROUTE_LAYERS)) ROUTE_CLOCK_LAYERS=$(word 2,$(TILE_ROUTE_LAYERS)) \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_2_route.log flow/detail_route.tcl
 
 # 6. Fill, final database, DEF and netlist, extracted timing and a picture
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.inputs

@@ -1,4 +1,5 @@
-# Global route, repair on its parasitics, antenna check and detailed route
+# Global route of the tile and repair on its parasitics. Detailed routing is
+# a stage of its own (flow/detail_route.tcl), so that it restarts from here.
 
 source flow/platform.tcl
 set out $::env(OUT)
@@ -49,38 +50,14 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end > $reports/grt_setup_ss.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end > $reports/grt_hold_ff.rpt
-write_db $out/5_2_global.odb
 
 # Detailed routing starts only with timing nearly met, because the
-# router takes most of the run and repair after it costs another route.
+# router takes most of the run and repair after it costs another route. A
+# rejected database is kept for diagnosis under another name.
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_wns < $::env(ROUTE_SETUP_FLOOR) || $hold_wns < 0} {
+  write_db $out/5_2_global_rejected.odb
   error [format "global route leaves setup WNS %.1f ps and hold WNS %.1f ps" $setup_wns $hold_wns]
 }
-
-# Antennas
-# The kit has no antenna rules and no diode cell, so there is nothing to
-# repair, and the check must find nothing.
-check_antennas -report_file $reports/grt_antennas.rpt
-
-# Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
-
-# Every signal net with more than one pin must have wires
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-}
-report_design_area
-
-write_db $out/5_2_route.odb
+write_db $out/5_2_global.odb
