@@ -4,7 +4,7 @@ cluster-signoff-1: first whole sign-off of the cluster
 ``signoff run signoff/rxbf_cluster.toml -j 8 --record --out build/signoff/rxbf_cluster``
 on the layout of cluster-route-2 (6_eco.odb and its GDS with the tiles of
 tile-signoff-3), with commit f783b2d's configuration. It took 55 minutes,
-of which DRC was 55 minutes on 160 of the die's 800 windows. The last
+nearly all of it the DRC of 160 of the die's 800 windows. The last
 line::
 
    SIGNOFF FAIL rxbf_cluster (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record

@@ -129,3 +129,36 @@ clocks, so their hold figures are for information only.
      - not finished
      -
      - cluster-trial-1.rst
+   * - tile-signoff-3
+     - 12e9858
+     - rxbf_tile
+     - whole sign-off after the timing ECO, PASS
+     - +14.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,692.5 (67.3%)
+     - tile-signoff-3.rst
+   * - cluster-route-2
+     - e57ffaf to f783b2d
+     - rxbf_cluster
+     - GDS, timing ECO
+     - +13.9 (extracted, after the ECO)
+     - 0
+     - -13.4 (ECO's reading, see record)
+     - 0
+     - 0 router violations
+     - 2,260.2 beside the tiles
+     - cluster-route-2.rst
+   * - cluster-signoff-1
+     - f783b2d
+     - rxbf_cluster
+     - whole sign-off, FAIL (electrical)
+     - +13.9
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,260.2 beside the tiles
+     - cluster-signoff-1.rst
