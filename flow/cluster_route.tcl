@@ -14,53 +14,6 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Scan enable nets
-# Extraction read up to 72% more slew on the stops' scan enable nets than
-# global routing estimates, up to 345 ps against the limit of 320
-# (cluster-route-2), as each such net reaches some 75 flops. Every net that
-# feeds scan enable pins is split by place into groups of at most 24, each
-# behind a buffer of its own, before the first route.
-set enable_nets [dict create]
-foreach pin [get_pins -hierarchical */SE] {
-  set net [get_nets -of_objects $pin]
-  dict set enable_nets [get_full_name $net] $net
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set split 0
-dict for {name net} $enable_nets {
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    lappend loads [list $x $y $pin]
-  }
-  if {[llength $loads] <= 24} {
-    continue
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set key [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
-                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set loads [lsort -integer -index $key $loads]
-  set groups [expr {([llength $loads] + 23) / 24}]
-  set per_group [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set start 0} {$start < [llength $loads]} {incr start $per_group} {
-    set group [lrange $loads $start [expr {$start + $per_group - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 0]}]
-      set sum_y [expr {$sum_y + [lindex $load 1]}]
-    }
-    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group {lindex $load 2}] -location $location \
-      -buffer_name scan_enable_split -net_name scan_enable_split_net
-  }
-  incr split
-}
-puts "scan enable nets split: $split"
-detailed_placement
-estimate_parasitics -placement
-
 # Routing layers
 # Global routes start at M2, because M1 holds the cell pins and rails, and
 # the clock keeps to M4 to M7. M8 and M9 carry only the mesh.
@@ -84,11 +37,9 @@ estimate_parasitics -global_routing
 # Electrical repair
 # The functional SDC holds scan_en by case analysis, which leaves its nets
 # without slews, so repair would pass over them. It runs with scan_en free,
-# since sign-off judges slew on every net. The scan_en nets of the stops
-# read up to 8% more slew extracted than here (cluster-route-2), so repair
-# keeps a 20% margin under the limit.
+# since sign-off judges slew on every net.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+repair_design
 read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 detailed_placement
