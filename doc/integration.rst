@@ -239,14 +239,16 @@ full height of the die. ``VDD`` straps are centred at x = 5 + 10n um and
 same width run east to west, ``VDD`` at y = 5 + 10n um and ``VSS`` at
 y = 10 + 10n um.
 
-The IR analysis of the cluster will feed it from the SoC bumps, one of each
+The IR analysis of the cluster feeds it from the SoC bumps, one of each
 rail on a staggered 50 um grid. The feed points are ``VDD`` at (25 + 50i, 25 + 50j) um
 and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 32 ``VDD`` and 21
 ``VSS`` points over the die. Each point lies where an M9 and an M8 strap of
 the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
-own. No power or IR analysis has been run yet.
+own. On the workload at TT the cluster draws 40.9 mW and the static drop
+is 1.15% on VDD and 1.02% on VSS at the tile pins and the top's cells
+(cluster-signoff-1), with 0.17% inside a tile (tile-signoff-3).
 
 Programming
 -----------

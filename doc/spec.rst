@@ -366,9 +366,9 @@ Floorplan
 The measured figures in this section and the three that follow come from
 the placement runs of 2026-12-20, tile-place-1 for the tile and
 cluster-place-1 for the cluster, unless a row names another run. Both runs end after
-detailed placement. Scan insertion, the clock trees, routing and the IR
-analysis have not been run yet, so all timing figures rest on ideal clocks
-and estimated wires.
+detailed placement, so their timing figures rest on ideal clocks and
+estimated wires. The routed figures are in the Clocking section and in the
+run records.
 
 Tile floorplan
 ~~~~~~~~~~~~~~
@@ -672,7 +672,7 @@ middle of its view's clock tree path (157.9 ps at SS, 93.1 ps at FF), is
 balanced to the mean arrival of the stop registers on its two ring paths,
 by buffers at the tap while the tiles are late and in front of a tile's own
 buffer while it is early. After global routing the tile pins stood within
-13.3 ps of that target (cluster-route-2). Flat timing across both final
+28.4 ps of that target (cluster-route-2). Flat timing across both final
 netlists reads the skew between the ``ring_inject`` register of a tile and
 the stop register that it steers at up to 64.2 ps at FF, against the 30 ps
 allowed, so this balance does not yet meet the plan (signoff/pending).
@@ -708,7 +708,8 @@ Power grid
 
 Both levels share one standard-cell grid, and the cluster adds a mesh above
 it. The figures below are those of the grid scripts and of the grid
-databases of the two runs. Power and IR analysis have not been run.
+databases of the two runs. The drop figures come from the sign-off runs
+tile-signoff-3 and cluster-signoff-1.
 
 Tile grid
 ~~~~~~~~~
@@ -764,8 +765,10 @@ The SoC feeds the cluster from its bumps, one of each rail on a staggered
 50 um grid. We model them as ``power.sources`` points on M9, VDD at
 (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. Each point lies
 where an M9 strap crosses an M8 strap of the same net, and the die holds 32
-VDD and 21 VSS points. The points are not yet part of the sign-off
-configuration of the cluster.
+VDD and 21 VSS points, and the cluster's sign-off configuration lists them.
+On the workload at TT (40.9 mW) the static drop was 1.15% on VDD and 1.02%
+on VSS (cluster-signoff-1), and the tile's own 0.17% on VDD and 0.13% on
+VSS from its M6 pins (tile-signoff-3).
 
 Timing budgets
 --------------

@@ -162,3 +162,25 @@ clocks, so their hold figures are for information only.
      - 0
      - 2,260.2 beside the tiles
      - cluster-signoff-1.rst
+   * - cluster-route-3
+     - 2320dd5 and d72d706
+     - rxbf_cluster
+     - GDS, scan enable nets split before global routing
+     - +0.1 (ECO's reading)
+     -
+     - -14.9 (ECO's reading)
+     - 0
+     - 0 router violations
+     - 2,252.6 beside the tiles
+     - cluster-route-3.rst
+   * - cluster-signoff-2
+     - d72d706
+     - rxbf_cluster
+     - whole sign-off, FAIL (slack, clocks, electrical)
+     - -31.9
+     - -31.9
+     - +2.9
+     - 0
+     - 0
+     - 2,252.6 beside the tiles
+     - cluster-signoff-2.rst

@@ -120,8 +120,12 @@ installed.
 ## Open
 
 - The cluster's scan enable slews (`signoff/pending`). cluster-route-3
-  splits every scan enable net into groups of 24 flops before global routing;
-  its sign-off had not finished when this was written.
+  split every scan enable net into groups of 24 flops before global routing
+  and cleared them, but its sign-off (cluster-signoff-2) missed setup by
+  31.9 ps on `rst_n` to `beam_valid`, the clock slew limit at a beam output
+  register (83 ps against 60) and the slew limit at two buffers in the
+  spine. The committed flow is the one of cluster-route-2, whose layout
+  fails the scan enable slews alone.
 - The ring clock (`signoff/pending`). The stops' registers spread over up to
   50 ps and each tile is balanced to the middle of its view's clock path, so
   the tile port registers and the stop registers on a ring path are up to
