@@ -65,10 +65,12 @@ GDS on those views and its whole `signoff run`, and last the project's own
 checks on the netlists and parasitics that sign-off wrote
 (`make own-checks OWN_FROM=signoff`). From the stage runs it should take about
 five hours on 15 cores, most of it the two detailed routes and the two
-DRC runs. It has not yet run in one piece: the figures below come from the
-stage runs named in each row. `make handoff` gathers the views for chip integration in
-`build/handoff/`: both GDS, LEF abstracts with the pin order, Liberty for
-SS, TT and FF, final netlists, SPEF and the SDC of each mode.
+DRC runs. It has not yet run in one piece: the figures in the targets table
+come from the stage runs named in each row. `make handoff` gathers the views
+for chip integration in `build/handoff/`: both GDS, LEF abstracts with the
+pin order, Liberty for SS, TT and FF, final netlists, SPEF and the SDC of
+each mode. It was run on the layouts of tile-signoff-3 and
+cluster-signoff-1.
 
 Other targets:
 
@@ -137,21 +139,24 @@ installed.
   by at most 2 ps (runs/tile-signoff-3.rst). A clean run rebuilds the cluster
   on the final views.
 - The timing ECO reads the SDC before the parasitics, so its port budgets
-  count from a mean clock arrival taken without them; the cluster's hold at
-  its inputs read 13 ps worse in the ECO than in sign-off
-  (runs/cluster-route-2.rst). The order is to change with the next change to
-  the tile, whose signed-off layout came from the script as it stands.
+  count from a mean clock arrival taken without them. On cluster-route-2 it
+  read hold at the inputs as -13.4 ps, against -0.2 ps with the order
+  corrected, and on cluster-route-3 it read a setup path from `rst_n` as
+  +0.1 ps where sign-off found -31.9 ps (runs/cluster-route-2.rst,
+  runs/cluster-signoff-2.rst). The order is to change with the next change
+  to the tile, whose signed-off layout came from the script as it stands.
 - The cluster's Liberty views carry the SDC's input driving cell; the tile's
   do not (doc/integration.rst).
 - The tile's final utilization is 67.3%: the specification's 62% is met at
   placement (61.3%), and the clock tree and hold buffers add the rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
   cluster holds about 315,000 placed cells rather than 415,000.
-- One mutant of the cluster's draw survives with the bar met: the hold path
-  of the register port's held write data (`rtl/cluster_reg_core.sv`). The
-  held value is reloaded on the edge before every access that reads it, so
-  no input sequence can expose the mutant. In the tile's draw a lost reset on
-  the stage-2 start register is proved equivalent when the machine is quiet
-  and can time out under load.
+- Every mutant drawn in this pass's sign-off runs was caught (100% at both
+  levels). In an earlier draw one mutant of the cluster survived with the
+  bar met: the hold path of the register port's held write data
+  (`rtl/cluster_reg_core.sv`). The held value is reloaded on the edge before
+  every access that reads it, so no input sequence can expose it. In the
+  tile's draw a lost reset on the stage-2 start register is proved
+  equivalent when the machine is quiet and can time out under load.
 - The tile and cluster back ends still repeat each other in the fill, final
   report and tree reporting steps (`duplicates`).
