@@ -13,8 +13,8 @@ four beams per frame, one beam every 16 cycles at full rate.
 The design is not signed off yet. Both levels are routed to GDS at full size
 and clock, and each has had a whole `signoff run`: the tile passes
 (SIGNOFF PASS, tile-signoff-3), and the cluster passes every check but
-`electrical`, where 12 scan enable pins of two stops exceed the 320 ps slew
-limit by up to 7.7 ps at SS (cluster-signoff-1). The project's own checks
+`electrical`, where scan enable pins of two stops exceed the 320 ps slew
+limit by up to 7.7 ps at SS and 24.7 ps at FF (cluster-signoff-1). The project's own checks
 pass at both levels except the ring clock: tile pins and stop registers are
 up to 48 ps apart, and flat timing reads up to 88.5 ps of skew on the ring
 paths, against 30 ps. Every miss stands in `signoff/pending` with its
