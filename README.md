@@ -52,8 +52,8 @@ cluster's synthesised netlist, simulates a shift through every chain of the
 placed tile, runs the four-state simulation, and holds both placed levels to
 the floorplan and scan targets with `scripts/check_floorplan.py`. The shift
 simulation, the four-state simulation and the floorplan check are each shown
-failing on a broken input. CI took 12 minutes 13 seconds on a clean clone of
-e49cf10 with an empty HOME.
+failing on a broken input. CI took 12 minutes 39 seconds on a clean clone of
+ec6501a with an empty HOME.
 
 ## Release
 
