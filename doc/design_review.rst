@@ -125,6 +125,8 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
      - high
      - With a one-cycle reset the port could reopen while the second reset
        stage was still low, and a sample was lost.
-     - ``smp_ready`` and ``beam_valid`` are held low while the pin or any
-       stage of the reset pipeline is low.
-     - ``test=reset_core`` (one-cycle reset)
+     - ``smp_ready`` is held low while the pin or either reset stage is
+       low, and ``beam_valid`` while either stage is low, which still closes
+       it one edge before the output FIFO enters reset.
+     - ``test=reset_core`` (one-cycle reset, both ports checked edge by
+       edge)

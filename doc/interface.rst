@@ -196,10 +196,7 @@ reset               effect
 ==================  ================================================================
 ``rst_n``           sequencer to STOPPED, CTRL.RUN cleared, ingest and output FIFOs
                     emptied, counters cleared, tile loop counters and pipeline
-                    valid bits cleared. ``smp_ready`` and ``beam_valid`` fall on the
-                    first edge with the pin low and stay low until the logic
-                    behind them has left reset, at the earliest on the third
-                    edge after the pin rises. Register-file, loop-store and start-offset
+                    valid bits cleared. Register-file, loop-store and start-offset
                     contents are kept. The ``cfg_clk`` side is not affected.
 ``cfg_rst_n``       the ``cfg_clk`` side and the core-side handshake registers
                     return to idle, and ``cfg_ack`` and ``cfg_error`` fall.
@@ -207,6 +204,46 @@ reset               effect
                     value. CTRL, STATUS, the
                     sequencer and the tiles are not affected.
 ==================  ================================================================
+
+The data ports follow a core reset edge by edge. We call edge 1 the first
+``clk`` edge at which ``rst_n`` is sampled low, and edge R the first edge at
+which it is sampled high again, so R is 2 for a reset of one cycle. The
+control registers behind both ports are reset on edges 3 to R + 1. A port is
+closed after an edge when its ``smp_ready`` or ``beam_valid`` is low after
+that edge, and no transfer takes place on the next edge.
+
+==============  ==================  ============================
+port            closed after edges  may reopen at the earliest
+                                    after edge
+==============  ==================  ============================
+``smp_ready``   1 to R + 1          R + 2
+``beam_valid``  2 to R + 1          R + 2
+==============  ==================  ============================
+
+The sample port is beside the pin and closes on edge 1. A sample taken on
+edge 1 belongs to the aborted run and gives no beam. The beam port is at the
+south edge, across the die from the pin, and is closed from the first reset
+stage so that no path runs from the pin to it in one cycle. It therefore
+closes one edge later. On edge 1 it works as usual: a beam taken on edge 1
+is delivered, and the next beam may be offered after it. A beam that was
+offered before edge 2 and is taken on edge 2 is delivered as well. A beam
+still waiting after edge 2 is withdrawn and lost with the output FIFO. This
+is the only case in which ``beam_valid`` falls without a transfer.
+
+A reset of one cycle runs as below. Neither port can transfer on edge 3,
+where the control registers are reset, or on edge 4.
+
+=========================  ========  ========  ========  ========
+edge                       1         2         3         4
+=========================  ========  ========  ========  ========
+``rst_n`` sampled          low       high      high      high
+control registers                              reset
+``smp_ready`` after it     low       low       low       may rise
+``beam_valid`` after it    as usual  low       low       may rise
+=========================  ========  ========  ========  ========
+
+After a core reset the cluster is STOPPED, so ``smp_ready`` rises only once
+RUN is set, and ``beam_valid`` only with the first beam of a new run.
 
 Scan
 ----

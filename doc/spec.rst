@@ -352,10 +352,21 @@ Reset
 ``rst_n`` is registered at the north edge (stage 1) and again in the spine
 for each tile row (stage 2). Every control register of the top and the tiles
 is reset by a stage-2 copy, so all leave reset on the same edge. Datapath
-registers have no reset. ``smp_ready`` and ``beam_valid`` are held low while
-the pin or any stage of the reset pipeline is low, so a port closes on the
-first edge of a reset and opens only after the logic behind it has left
-reset, even for a reset one cycle long.
+registers have no reset. ``smp_ready`` is held low while the pin or either
+stage is low, so the sample port closes on the first edge of a reset. The
+beam port at the south edge takes stage 1 in place of the pin. It closes on
+the second edge, one edge before the output FIFO enters reset, and a beam
+handed over on the first or second edge is complete. Both ports open only
+after the logic behind them has left reset, even for a reset one cycle long.
+The edges of each port are listed in the interface description (Resets).
+
+The pin feeds only registers beside it in the north strip, stage 1 and the
+``smp_ready`` register, within the 626 ps that its input budget leaves. A
+path across the die always starts at a register, so ``beam_valid`` at the
+south edge, some 390 um from the pin, is reached from stage 1 in a full
+period less the setup uncertainty (1,076 ps). When the pin itself closed the
+beam port, that path had only the 626 ps after the input budget for the
+whole spine, and it failed by 31.9 ps in cluster-signoff-2.
 
 ``cfg_rst_n`` resets the ``cfg_clk`` logic directly and the core-side
 handshake registers through a two-flop reset synchronizer.

@@ -84,3 +84,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_beam_interval_cycles"
 max = 16.0
+
+# outline at RTL freeze: two columns of eight tiles, 2 um channels, the spine
+# and the north and south strips, 194.9 x 393.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 76800.0

@@ -27,3 +27,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the tile at 62% placed utilization, 90.9 x 45.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 4125.0

@@ -112,6 +112,7 @@ module rxbf_cluster_tb;
   int ready_percent = 100;
   int valid_window = 0;
   int ready_window = 0;
+  bit sink_held = 1'b0;
   logic [31:0] random_state = 32'h1;
 
   // Input gaps at fixed stream positions
@@ -133,6 +134,7 @@ module rxbf_cluster_tb;
   int run_beams = 0;
   int run_count = 0;
   int total_beams = 0;
+  bit beams_closing = 1'b0;
   bit draining_seen = 1'b0;
 
   // Beam timing
@@ -150,6 +152,8 @@ module rxbf_cluster_tb;
   logic [2:0] reset_history = 3'b000;
   bit reset_seen = 1'b0;
   real reset_release_ns = 0.0;
+  bit beam_waiting = 1'b0;
+  logic [63:0] beam_waiting_data = '0;
 
   // Register port history
   logic cfg_ack_before = 1'b0;
@@ -275,7 +279,7 @@ module rxbf_cluster_tb;
     logic [63:0] expected;
     int gap;
 
-    if (!run_active) begin
+    if (!run_active && !beams_closing) begin
       fail($sformatf("beam %h delivered outside a run", data));
       return;
     end
@@ -318,8 +322,16 @@ module rxbf_cluster_tb;
         fail($sformatf("smp_ready %b or beam_valid %b unknown after reset", smp_ready, beam_valid));
       if (beam_valid === 1'b1 && $isunknown(beam_data))
         fail($sformatf("beam_data %h unknown with beam_valid", beam_data));
-      if (reset_history !== 3'b111 && (smp_ready !== 1'b0 || beam_valid !== 1'b0))
-        fail($sformatf("smp_ready %b, beam_valid %b with reset pin history %b", smp_ready, beam_valid, reset_history));
+
+      // The sample port closes on edge 1 of a core reset and the beam port on edge 2. Both
+      // stay closed through the edge after the pin is sampled high again. Until its port
+      // closes, a beam left waiting stays on offer with its data.
+      if (reset_history !== 3'b111 && smp_ready !== 1'b0)
+        fail($sformatf("smp_ready high with reset pin history %b", reset_history));
+      if (reset_history[2:1] !== 2'b11 && beam_valid !== 1'b0)
+        fail($sformatf("beam_valid high with reset pin history %b", reset_history));
+      if (beam_waiting && reset_history[1] === 1'b1 && (beam_valid !== 1'b1 || beam_data !== beam_waiting_data))
+        fail($sformatf("beam %h withdrawn or changed before it was taken", beam_waiting_data));
       if (ingest_closed && smp_ready !== 1'b0)
         fail("smp_ready high while the cluster is stopped");
     end
@@ -328,10 +340,15 @@ module rxbf_cluster_tb;
       take_sample(smp_first);
     if (beam_valid === 1'b1 && beam_ready === 1'b1)
       take_beam(beam_data);
+    beam_waiting = beam_valid === 1'b1 && beam_ready === 1'b0;
+    beam_waiting_data = beam_data;
 
+    // Beams of an aborted run taken on edges 1 and 2 of the reset are delivered
+    beams_closing = 1'b0;
     if (rst_n === 1'b0 && reset_history[0] === 1'b1) begin
       if (run_active || sync_pending)
         $display("core reset aborts run %0d after %0d samples and %0d beams", run_count, run_samples, run_beams);
+      beams_closing = run_active;
       run_active = 1'b0;
       sync_pending = 1'b0;
       ingest_closed = 1'b1;
@@ -395,10 +412,13 @@ module rxbf_cluster_tb;
     end
     smp_taken = 1'b0;
 
-    if (random_ready)
-      beam_ready = random_below(100) < ready_percent;
-    else
-      beam_ready = 1'b1;
+    // A held sink leaves beam_ready to the test
+    if (!sink_held) begin
+      if (random_ready)
+        beam_ready = random_below(100) < ready_percent;
+      else
+        beam_ready = 1'b1;
+    end
   end
 
   // Register port checks, on the values seen at each cfg_clk edge
@@ -651,6 +671,90 @@ module rxbf_cluster_tb;
     rst_n = 1'b1;
   endtask
 
+  // Sink held off until a beam has waited at the port for the given cycles
+  task automatic hold_sink(input int cycles);
+    int waited;
+    int held;
+
+    @(negedge clk);
+    sink_held = 1'b1;
+    beam_ready = 1'b0;
+    waited = 0;
+    held = 0;
+    while (held < cycles) begin
+      @(negedge clk);
+      held = beam_valid === 1'b1 ? held + 1 : 0;
+      waited++;
+      if (waited > 400)
+        fail_now("no beam offered while the sink was held");
+    end
+  endtask
+
+  // Ports after each edge of a core reset that meets a waiting beam, from edge 1 up to edge
+  // R + 1, where R is the first edge with the pin high again. The sink's ready on edges 1
+  // and 2 is given.
+  task automatic check_reset_edges(input int cycles, input logic ready_first, input logic ready_second,
+                                   input logic [63:0] offered, input int beams_before);
+    logic offered_next;
+    int handed;
+
+    // Edge 1
+    @(negedge clk);
+    if (smp_ready !== 1'b0)
+      fail("smp_ready high after edge 1 of a core reset");
+    if (ready_first === 1'b0 && (beam_valid !== 1'b1 || beam_data !== offered))
+      fail($sformatf("beam %h left waiting on edge 1 of a core reset was withdrawn or changed", offered));
+    offered_next = beam_valid;
+    beam_ready = ready_second;
+
+    // Edge 2, and the beams delivered so far
+    @(negedge clk);
+    if (smp_ready !== 1'b0 || beam_valid !== 1'b0)
+      fail($sformatf("smp_ready %b, beam_valid %b after edge 2 of a core reset", smp_ready, beam_valid));
+    handed = total_beams - beams_before;
+    if (handed != int'(ready_first) + int'(offered_next === 1'b1 && ready_second === 1'b1))
+      fail($sformatf("%0d beams delivered on edges 1 and 2 of a core reset (ready %b then %b)",
+                     handed, ready_first, ready_second));
+    $display("core reset of %0d cycles: beam_valid %b after edge 1, %0d beams delivered on edges 1 and 2",
+             cycles, offered_next, handed);
+    sink_held = 1'b0;
+    beam_ready = 1'b1;
+
+    // Edges 3 to R + 1
+    for (int edge_number = 3; edge_number <= cycles + 2; edge_number++) begin
+      @(negedge clk);
+      if (smp_ready !== 1'b0 || beam_valid !== 1'b0)
+        fail($sformatf("smp_ready %b, beam_valid %b after edge %0d of a %0d-cycle core reset",
+                       smp_ready, beam_valid, edge_number, cycles));
+    end
+  endtask
+
+  // Core reset once a beam waits at the port and smp_ready is high. The edge checks go on
+  // after the pin rises, so that the test can make a register access in the first cycle after it.
+  task automatic core_reset_on_beam(input int cycles, input logic ready_first, input logic ready_second);
+    logic [63:0] offered;
+    int beams_before;
+    int waited;
+
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200)
+        fail_now("no beam waiting with smp_ready high ahead of the core reset");
+    end while (beam_valid !== 1'b1 || smp_ready !== 1'b1);
+
+    offered = beam_data;
+    beams_before = total_beams;
+    rst_n = 1'b0;
+    beam_ready = ready_first;
+    fork
+      check_reset_edges(cycles, ready_first, ready_second, offered, beams_before);
+    join_none
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   // Steady-state window of the beam timing
   task automatic set_beam_window(input int frames);
     window_first_beam = 8;
@@ -706,33 +810,39 @@ module rxbf_cluster_tb;
     feed(18 * FRAME);
     start_run(1'b0);
 
-    // Reset in mid-frame, with a read in flight
+    // Reset in mid-frame, with a read in flight and a beam waiting, taken on edge 2
     wait_run_samples(3 * FRAME + 27);
+    hold_sink(20);
     fork
       check_register(ADDR_ID, ID_VALUE);
       begin
         wait (cfg_req === 1'b1);
-        @(negedge clk);
-        core_reset(40);
+        core_reset_on_beam(40, 1'b0, 1'b1);
       end
     join
     check_stopped_after_reset();
     if (smp_valid !== 1'b1)
       fail("front end not offering a sample after the reset");
 
-    // One-cycle pulse, then a read in the first cycle after it
+    // One-cycle pulse, then a read in the first cycle after it. The sink is held long enough
+    // that beams are still queued when the output FIFO is reset on edge 3, so a port that
+    // reopened there would offer one. A beam is taken on edge 1, and the next is withdrawn.
     start_run(1'b0);
     wait_run_samples(3 * FRAME + 40);
-    core_reset(1);
+    hold_sink(36);
+    core_reset_on_beam(1, 1'b1, 1'b0);
     check_register(ADDR_STATUS, STATUS_STOPPED, ~STATUS_FRAMING);
     check_register(ADDR_CTRL, 32'h0);
 
-    // Run request raised during a long reset, performed once after it
+    // Run request raised during a long reset, performed once after it, with beams taken on
+    // edges 1 and 2
     start_run(1'b0);
     wait_run_samples(2 * FRAME + 10);
+    hold_sink(20);
     fork
-      core_reset(80);
+      core_reset_on_beam(80, 1'b1, 1'b1);
       begin
+        wait (rst_n === 1'b0);
         repeat (10) @(negedge clk);
         arm_run(1'b0);
         write_register(ADDR_CTRL, 32'h1);
