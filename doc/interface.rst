@@ -245,6 +245,12 @@ control registers                              reset
 After a core reset the cluster is STOPPED, so ``smp_ready`` rises only once
 RUN is set, and ``beam_valid`` only with the first beam of a new run.
 
+At power-up the port registers hold arbitrary values until the first core
+reset closes the ports. ``smp_ready`` is defined after edge 1 of that reset,
+and ``beam_valid`` and ``beam_data`` after edge 2. A beam port transfer on
+edge 1 or 2 of the first reset carries no beam, and the image processor must
+ignore it.
+
 Scan
 ----
 

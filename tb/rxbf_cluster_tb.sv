@@ -149,8 +149,12 @@ module rxbf_cluster_tb;
   int gap_check_limit = 0;
 
   // Port history
-  logic [2:0] reset_history = 3'b000;
+  // The pin history starts as if rst_n had been high, so the power-on reset counts its
+  // edges from the first clk edge like any later reset. Until edge 2 of that reset the
+  // beam port holds whatever its registers powered up with, and nothing on it is checked.
+  logic [2:0] reset_history = 3'b111;
   bit reset_seen = 1'b0;
+  bit beam_port_closed = 1'b0;
   real reset_release_ns = 0.0;
   bit beam_waiting = 1'b0;
   logic [63:0] beam_waiting_data = '0;
@@ -317,28 +321,35 @@ module rxbf_cluster_tb;
     if (cycle - progress_cycle > PROGRESS_LIMIT)
       fail_now($sformatf("watchdog: no transfer and no acknowledge for %0d cycles", PROGRESS_LIMIT));
 
-    if (reset_seen) begin
-      if ($isunknown(smp_ready) || $isunknown(beam_valid))
-        fail($sformatf("smp_ready %b or beam_valid %b unknown after reset", smp_ready, beam_valid));
-      if (beam_valid === 1'b1 && $isunknown(beam_data))
-        fail($sformatf("beam_data %h unknown with beam_valid", beam_data));
+    // The sample port closes on edge 1 of a core reset and the beam port on edge 2. Both
+    // stay closed through the edge after the pin is sampled high again. Until its port
+    // closes, a beam left waiting stays on offer with its data.
+    if (reset_history[2:1] !== 2'b11)
+      beam_port_closed = 1'b1;
 
-      // The sample port closes on edge 1 of a core reset and the beam port on edge 2. Both
-      // stay closed through the edge after the pin is sampled high again. Until its port
-      // closes, a beam left waiting stays on offer with its data.
+    if (reset_seen) begin
+      if ($isunknown(smp_ready))
+        fail($sformatf("smp_ready %b unknown after reset", smp_ready));
       if (reset_history !== 3'b111 && smp_ready !== 1'b0)
         fail($sformatf("smp_ready high with reset pin history %b", reset_history));
-      if (reset_history[2:1] !== 2'b11 && beam_valid !== 1'b0)
-        fail($sformatf("beam_valid high with reset pin history %b", reset_history));
-      if (beam_waiting && reset_history[1] === 1'b1 && (beam_valid !== 1'b1 || beam_data !== beam_waiting_data))
-        fail($sformatf("beam %h withdrawn or changed before it was taken", beam_waiting_data));
       if (ingest_closed && smp_ready !== 1'b0)
         fail("smp_ready high while the cluster is stopped");
     end
 
+    if (beam_port_closed) begin
+      if ($isunknown(beam_valid))
+        fail($sformatf("beam_valid %b unknown after reset", beam_valid));
+      if (beam_valid === 1'b1 && $isunknown(beam_data))
+        fail($sformatf("beam_data %h unknown with beam_valid", beam_data));
+      if (reset_history[2:1] !== 2'b11 && beam_valid !== 1'b0)
+        fail($sformatf("beam_valid high with reset pin history %b", reset_history));
+      if (beam_waiting && reset_history[1] === 1'b1 && (beam_valid !== 1'b1 || beam_data !== beam_waiting_data))
+        fail($sformatf("beam %h withdrawn or changed before it was taken", beam_waiting_data));
+    end
+
     if (smp_valid === 1'b1 && smp_ready === 1'b1)
       take_sample(smp_first);
-    if (beam_valid === 1'b1 && beam_ready === 1'b1)
+    if (beam_port_closed && beam_valid === 1'b1 && beam_ready === 1'b1)
       take_beam(beam_data);
     beam_waiting = beam_valid === 1'b1 && beam_ready === 1'b0;
     beam_waiting_data = beam_data;
