@@ -52,8 +52,14 @@ check-flow:
 check: check-cluster-function check-tile-function check-flow
 
 # Release: both levels to GDS, the whole sign-off of each, then the own checks
-signoff: tile-gds tile-views-final
+# With make -j2 or more, the tile's sign-off runs beside the cluster's back
+# end, which needs only the tile's views and GDS.
+.PHONY: signoff-tile signoff-cluster
+signoff-tile: tile-gds tile-views-final
 	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_tile
-	$(MAKE) cluster-gds cluster-views-final
+
+signoff-cluster: cluster-gds cluster-views-final
 	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_cluster
+
+signoff: signoff-tile signoff-cluster
 	$(MAKE) -k own-checks OWN_FROM=signoff

@@ -24,7 +24,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Boundary drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driving cell, because
+# write_timing_model would add its delay to every arc of the view.
+if {![info exists ::rxbf_timing_view] || !$::rxbf_timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports {smp_ready cfg_ack cfg_rdata[*] cfg_error scan_out[*]}]
 set_load 10 [get_ports {beam_valid beam_data[*]}]
 

@@ -130,3 +130,74 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
        it one edge before the output FIFO enters reset.
      - ``test=reset_core`` (one-cycle reset, both ports checked edge by
        edge)
+
+Routed design
+-------------
+
+A reading of the scripts, run records and reports of the routed design at
+both levels gave six more cases (RD-1 to RD-6). No flow was run for the
+reading itself. Each fix below names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RD-1
+     - high
+     - The ``rst_n`` pin at the north edge closed the beam port at the south
+       edge in the same cycle, some 390 um of spine in the 626 ps that the
+       input budget leaves. It failed by 31.9 ps in cluster-signoff-2 and
+       passed in cluster-route-2 only as that placement fell.
+     - The beam port closes from reset stage 1, one edge later and still
+       one edge before the output FIFO enters reset. The pin feeds only
+       registers beside it (Specification, Reset).
+     - ``test=reset_core`` checks both ports on every edge of three
+       resets and fails on the old port term; setup in cluster-route-4
+   * - RD-2
+     - high
+     - Each stop's scan enable net carried some 75 flops behind one
+       buffer. Global routing estimated 188 to 244 ps of slew where
+       extraction gave up to 345 ps, and the ECO swapped thresholds only.
+     - The tree stage takes placement's scan enable buffers out and gives
+       each stop, and each compact group of other flops, a buffer sized for
+       its pins and wire. Global-route repair works 25% below the slew
+       limit, and the ECO repairs slew, capacitance and fanout on the
+       extracted layout with incremental routing.
+     - cluster-route-4 and the electrical check of cluster-signoff-3
+   * - RD-3
+     - high
+     - The stock register tree spread one stop's registers over 50 ps and
+       the stops over 92 ps, and each tile pin was balanced to the middle
+       of its view's clock path, so the ring skew reached 88.5 ps.
+     - Each stop gets its own small tree, the stops are padded to one
+       arrival, and each tile pin is balanced against the middle of its
+       ring port registers' arrivals, written beside the view, at the tree,
+       at global route and by flavour swaps on the extracted layout.
+     - flat timing and the clock tree check on cluster-route-4
+   * - RD-4
+     - medium
+     - The timing ECO read the SDC before the parasitics, so the port
+       budgets counted from a mean clock arrival without wires.
+     - The ECO and the final report read the SDC, the parasitics, the SDC
+       and the parasitics again.
+     - tile-route-2 and tile-signoff-4
+   * - RD-5
+     - medium
+     - The cluster was placed and clock-treed on the tile's views from
+       before the tile's ECO.
+     - Every cluster stage from the floorplan on lists the final tile
+       views among its inputs, so make rebuilds the tile to its final
+       views first.
+     - ``make -n cluster-place`` from an empty build, cluster-route-4
+   * - RD-6
+     - low
+     - The tile and cluster back ends repeated each other in fill, final
+       reports and tree reporting.
+     - One fill and final stage with per-level settings, and shared steps
+       for the tree and route reports.
+     - tile-route-2 and cluster-route-4 ran the shared scripts

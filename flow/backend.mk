@@ -16,6 +16,11 @@ TILE_ROUTE_LAYERS = M2-M6 M4-M6
 TILE_ECO_HOLD_TARGET ?= 8
 TILE_ECO_SETUP_TARGET ?= 3
 TILE_ECO_GUARD ?= 25
+# Slew, capacitance and fanout repair before the swaps, to 10% below the
+# limits. The functional SDC of the tile holds no port by case analysis, so
+# none is freed for the check.
+TILE_ECO_ELECTRICAL_MARGIN ?= 10
+TILE_ECO_FREE_PORTS =
 
 # Layout of the kit's cells, in place
 TILE_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -36,15 +41,16 @@ tile-views-final: $(TILE_VIEWS_FINAL)/rxbf_tile.lef
 
 # Stage inputs by content, as in flow/flow.mk
 $(TILE_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN)
-$(TILE_DIR)/5_1_cts.inputs: flow/cts.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/4_place.odb
+$(TILE_DIR)/5_1_cts.inputs: flow/cts.tcl flow/backend_common.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/4_place.odb
 $(TILE_DIR)/5_2_global.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN) $(TILE_ROUTE_SETUP_FLOOR)
-$(TILE_DIR)/5_2_global.inputs: flow/route.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
+$(TILE_DIR)/5_2_global.inputs: flow/route.tcl flow/backend_common.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
 $(TILE_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(TILE_ROUTE_LAYERS)
 $(TILE_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(TILE_DIR)/5_2_global.odb
-$(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/platform.tcl flow/layout_picture.py $(TILE_SDC) \
+$(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl flow/layout_picture.py $(TILE_SDC) \
   $(TILE_DIR)/5_2_route.odb
-$(TILE_DIR)/6_eco.inputs: STAGE_SETTINGS = $(TILE_ECO_HOLD_TARGET) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_GUARD)
-$(TILE_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef
+$(TILE_DIR)/6_eco.inputs: STAGE_SETTINGS = $(TILE_ECO_HOLD_TARGET) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_GUARD) \
+  $(TILE_ECO_ELECTRICAL_MARGIN) $(TILE_ECO_FREE_PORTS) $(TILE_ROUTE_LAYERS)
+$(TILE_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef
 $(TILE_DIR)/6_gds.inputs: flow/stream_gds.py $(TILE_DIR)/6_eco.def
 $(TILE_DIR)/views_final.inputs: flow/views.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_eco.odb
 
@@ -68,13 +74,17 @@ $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.inputs
 	$(TILE_ENV) CORNERS="SS FF" $(OPENROAD_RUN) -log $(TILE_LOGS)/6_final.log flow/finish.tcl
 	$(KLAYOUT_PYTHON) flow/layout_picture.py $(TILE_DIR)/reports/final_boxes.txt $(TILE_DIR)/reports/final.png
 
-# 6.1 Timing ECO on the filled layout by threshold swaps, which keep every
-# wire
+# 6.1 ECO on the filled layout: electrical repair on the extracted
+# parasitics with an incremental route, then threshold swaps, which keep
+# every wire
 $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
+$(TILE_DIR)/6_eco.spef: $(TILE_DIR)/6_eco.odb ;
 
 $(TILE_DIR)/6_eco.odb $(TILE_DIR)/6_eco.def $(TILE_DIR)/6_eco.v: $(TILE_DIR)/6_eco.inputs
 	$(TILE_ENV) CORNERS="SS FF" ECO_SOURCE=$(TILE_DIR)/6_final.odb ECO_SPEF=$(TILE_DIR)/6_final.spef \
 	  ECO_HOLD_TARGET=$(TILE_ECO_HOLD_TARGET) ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_GUARD=$(TILE_ECO_GUARD) \
+	  ECO_ELECTRICAL_MARGIN=$(TILE_ECO_ELECTRICAL_MARGIN) ECO_FREE_PORTS="$(TILE_ECO_FREE_PORTS)" \
+	  ROUTE_SIGNAL_LAYERS=$(word 1,$(TILE_ROUTE_LAYERS)) ROUTE_CLOCK_LAYERS=$(word 2,$(TILE_ROUTE_LAYERS)) \
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/6_eco.log flow/eco_timing.tcl
 
 # GDS through KLayout, with the kit's layer map and cell layouts

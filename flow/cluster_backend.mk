@@ -4,7 +4,8 @@
 
 # Tile views of the back end, the ones the cluster was placed with
 CLUSTER_TILE_VIEWS = $(CLUSTER_TILE_VIEW_DIR)
-CLUSTER_TILE_LIBS = $(CLUSTER_TILE_VIEWS)/rxbf_tile_SS.lib $(CLUSTER_TILE_VIEWS)/rxbf_tile_FF.lib
+CLUSTER_TILE_LIBS = $(foreach corner,SS FF,$(CLUSTER_TILE_VIEWS)/rxbf_tile_$(corner).lib \
+  $(CLUSTER_TILE_VIEWS)/rxbf_tile_$(corner).ring_port)
 CLUSTER_TILE_GDS ?= $(TILE_DIR)/6_final.gds
 
 # Clock tree and routing
@@ -26,6 +27,9 @@ CLUSTER_ROUTE_LAYERS = M2-M7 M4-M7
 CLUSTER_ECO_HOLD_TARGET ?= 3
 CLUSTER_ECO_SETUP_TARGET ?= 3
 CLUSTER_ECO_GUARD ?= 25
+# Slew, capacitance and fanout repair before the swaps, to 10% below the
+# limits, with the ports that the functional SDC holds low freed
+CLUSTER_ECO_ELECTRICAL_MARGIN ?= 10
 
 CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) CORNERS="SS FF" TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
   SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
@@ -47,23 +51,24 @@ $(CLUSTER_BACKEND_STAGES:%=$(CLUSTER_DIR)/%.inputs): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The views are written together with the abstract
-$(CLUSTER_TILE_LIBS): $(CLUSTER_TILE_LEF) ;
+$(CLUSTER_TILE_LIBS) $(CLUSTER_TILE_VIEWS)/rxbf_tile_TT.lib: $(CLUSTER_TILE_LEF) ;
 
 $(CLUSTER_DIR)/5_1_cts.inputs: STAGE_SETTINGS = $(CLUSTER_SETUP_MARGIN) $(CLUSTER_HOLD_MARGIN) $(CLUSTER_TILE_VIEWS)
-$(CLUSTER_DIR)/5_1_cts.inputs: flow/cluster_cts.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
+$(CLUSTER_DIR)/5_1_cts.inputs: flow/cluster_cts.tcl flow/cluster_scan_enable.tcl flow/cluster_tile_clock.tcl flow/backend_common.tcl flow/platform.tcl $(CLUSTER_SDC) \
   $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/4_place.odb
 $(CLUSTER_DIR)/5_2_global.inputs: STAGE_SETTINGS = $(CLUSTER_SETUP_MARGIN) $(CLUSTER_HOLD_MARGIN) $(CLUSTER_ROUTE_SETUP_FLOOR) \
   $(CLUSTER_TILE_VIEWS)
-$(CLUSTER_DIR)/5_2_global.inputs: flow/cluster_route.tcl flow/cluster_tile_clock.tcl flow/platform.tcl $(CLUSTER_SDC) \
+$(CLUSTER_DIR)/5_2_global.inputs: flow/cluster_route.tcl flow/cluster_tile_clock.tcl flow/backend_common.tcl flow/platform.tcl $(CLUSTER_SDC) \
   $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_1_cts.odb
 $(CLUSTER_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(CLUSTER_ROUTE_LAYERS)
 $(CLUSTER_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(CLUSTER_DIR)/5_2_global.odb
 $(CLUSTER_DIR)/6_final.inputs: STAGE_SETTINGS = $(CLUSTER_TILE_VIEWS)
-$(CLUSTER_DIR)/6_final.inputs: flow/cluster_finish.tcl flow/cluster_tile_clock.tcl flow/cluster_final_image.tcl \
-  flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb
+$(CLUSTER_DIR)/6_final.inputs: flow/finish.tcl flow/cluster_tile_clock.tcl flow/cluster_final_image.tcl \
+  flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb
 $(CLUSTER_DIR)/6_eco.inputs: STAGE_SETTINGS = $(CLUSTER_ECO_HOLD_TARGET) $(CLUSTER_ECO_SETUP_TARGET) $(CLUSTER_ECO_GUARD) \
-  $(CLUSTER_TILE_VIEWS)
-$(CLUSTER_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) \
+  $(CLUSTER_ECO_ELECTRICAL_MARGIN) $(CLUSTER_CASE_PORTS) $(CLUSTER_ROUTE_LAYERS) $(CLUSTER_TILE_VIEWS)
+$(CLUSTER_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/cluster_clock_trim.tcl flow/cluster_tile_clock.tcl \
+  flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) \
   $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.spef
 $(CLUSTER_DIR)/6_gds.inputs: flow/stream_gds.py $(CLUSTER_DIR)/6_eco.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS)
 
@@ -84,17 +89,21 @@ $(CLUSTER_DIR)/5_2_route.odb: $(CLUSTER_DIR)/5_2_route.inputs
 
 # 6. Fill, final database, DEF and netlist, extracted timing and a picture
 $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v: $(CLUSTER_DIR)/6_final.inputs
-	$(CLUSTER_BACKEND_ENV) $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/6_final.log flow/cluster_finish.tcl
+	$(CLUSTER_BACKEND_ENV) $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/6_final.log flow/finish.tcl
 	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -gui \
 	  -log $(CLUSTER_LOGS)/6_image.log flow/cluster_final_image.tcl
 
-# 6.1 Timing ECO on the filled layout: threshold swaps, which keep every
-# wire, for what extraction leaves of hold at FF and setup at SS
+# 6.1 ECO on the filled layout: electrical repair on the extracted
+# parasitics with an incremental route, then threshold swaps, which keep
+# every wire, for what extraction leaves of hold at FF and setup at SS
 $(CLUSTER_DIR)/6_final.spef: $(CLUSTER_DIR)/6_final.odb ;
+$(CLUSTER_DIR)/6_eco.spef: $(CLUSTER_DIR)/6_eco.odb ;
 
 $(CLUSTER_DIR)/6_eco.odb $(CLUSTER_DIR)/6_eco.def $(CLUSTER_DIR)/6_eco.v: $(CLUSTER_DIR)/6_eco.inputs
 	$(CLUSTER_BACKEND_ENV) ECO_SOURCE=$(CLUSTER_DIR)/6_final.odb ECO_SPEF=$(CLUSTER_DIR)/6_final.spef \
 	  ECO_HOLD_TARGET=$(CLUSTER_ECO_HOLD_TARGET) ECO_SETUP_TARGET=$(CLUSTER_ECO_SETUP_TARGET) ECO_GUARD=$(CLUSTER_ECO_GUARD) \
+	  ECO_ELECTRICAL_MARGIN=$(CLUSTER_ECO_ELECTRICAL_MARGIN) ECO_FREE_PORTS="$(CLUSTER_CASE_PORTS)" \
+	  ROUTE_SIGNAL_LAYERS=$(word 1,$(CLUSTER_ROUTE_LAYERS)) ROUTE_CLOCK_LAYERS=$(word 2,$(CLUSTER_ROUTE_LAYERS)) \
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/6_eco.log flow/eco_timing.tcl
 
 # GDS through KLayout, each tile from the tile's own GDS

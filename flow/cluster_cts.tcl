@@ -1,20 +1,17 @@
 # Clock trees of the cluster, the tile clock pins balanced against the stops, then setup and hold repair
 
-source flow/platform.tcl
-set out $::env(OUT)
-set reports $out/reports
-file mkdir $reports
-foreach corner $corners {
-  read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
-}
-read_db $out/4_place.odb
-set_parasitics_model
-set_dont_use $dont_use_cells
-read_sdc $::env(SDC_FILE)
+source flow/backend_common.tcl
+open_stage $out/4_place.odb 0
 set_routing_layers -signal M2-M7 -clock M4-M7
-estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/cluster_tile_clock.tcl
+
+# Scan enable tree
+source flow/cluster_scan_enable.tcl
+build_scan_enable_tree scan_en 96 60 $reports/scan_enable.rpt
+estimate_parasitics -placement
 
 # Tiles by index
 set tiles {}
@@ -27,7 +24,6 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # Tile insertion delay from the views
-source flow/cluster_tile_clock.tcl
 set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
 
 # Tile clock pins off the clk net
@@ -45,6 +41,78 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 report_cts -out_file $reports/cts.rpt
+detailed_placement
+
+# A small tree for each stop
+# The tree builder spread the registers of one stop over up to 50 ps, which
+# came straight into the ring skew, and it refuses a clock net that already
+# holds a buffer. After the tree, each stop's registers move onto the leaf
+# net that drove most of them and get a tree of their own: bands of at most
+# 30 registers along the stop, a buffer at the centre of each, all fed by a
+# buffer at the centre of the stop. One buffer for the whole stop spread its
+# registers over 29 ps at global route. A leaf buffer left without loads
+# keeps its place with an open output, as the tree builder's dummy loads do.
+proc pins_centre {pins} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    lappend xs [lindex $location 0]
+    lappend ys [lindex $location 1]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+}
+
+set idle_nets {}
+set stop_fronts {}
+set stop_bands 0
+for {set index 0} {$index <= 16} {incr index} {
+  set pins [stop_clock_pins $index]
+  set counts [dict create]
+  foreach pin $pins {
+    dict incr counts [[[sta::sta_to_db_pin $pin] getNet] getName]
+  }
+  set feed_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net ne $feed_net} {
+      $iterm disconnect
+      $iterm connect $feed_net
+      dict set idle_nets [$net getName] $net
+    }
+  }
+
+  # Bands by height
+  set keyed [lmap pin $pins {list [lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 1] $pin}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set bands [expr {([llength $sorted] + 29) / 30}]
+  set size [expr {([llength $sorted] + $bands - 1) / $bands}]
+  set leaf_inputs {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set band_pins [lrange $sorted [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+    set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $band_pins -location [pins_centre $band_pins] \
+      -buffer_name stop_leaf_${index}_$band -net_name stop_leaf_${index}_${band}_net]
+    lappend leaf_inputs [get_pins [get_full_name $leaf]/A]
+    incr stop_bands
+  }
+  set front [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $leaf_inputs -location [pins_centre $pins] \
+    -buffer_name stop_clock_$index -net_name stop_clock_${index}_net]
+  lappend stop_fronts [get_full_name $front]
+}
+set idle_buffers 0
+dict for {name net} $idle_nets {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]
+  if {![llength $loads]} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    incr idle_buffers
+  }
+}
+puts "stop clock trees: 17 with $stop_bands bands, leaf buffers left idle: $idle_buffers"
 detailed_placement
 estimate_parasitics -placement
 
@@ -130,6 +198,38 @@ set neighbours [tile_neighbour_pins]
 unset_timing_derate
 estimate_parasitics -placement
 
+# Stops against each other
+# The tree builder leaves its sinks up to 60 ps apart, and each tile sits
+# between two stops, so a stop that is early against the latest gets a
+# buffer in front of its own, round by round. The target stays that of the
+# first round, since a stop that overshoots would otherwise drag the rest.
+set stop_steps 0
+set stop_target 0.0
+for {set index 0} {$index <= 16} {incr index} {
+  set stop_target [expr {max($stop_target, [mean_arrival [stop_clock_pins $index] arrival_max_rise])}]
+}
+for {set round 1} {$round <= 12} {incr round} {
+  set added 0
+  set means [lmap index [lsearch -all [lrepeat 17 0] 0] {mean_arrival [stop_clock_pins $index] arrival_max_rise}]
+  puts [format "stop balance round %d: stops %.1f to %.1f ps, target %.1f ps" $round \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $stop_target]
+  for {set index 0} {$index <= 16} {incr index} {
+    if {$stop_target - [lindex $means $index] > 9.0} {
+      set buffer [delay_in_front [lindex $stop_fronts $index] stop_balance_$index]
+      estimate_parasitics -placement
+      pick_flavor $buffer [list stop_error $index $stop_target] -placement
+      lset stop_fronts $index $buffer
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  incr stop_steps $added
+  estimate_parasitics -placement
+}
+puts "stop delay steps $stop_steps"
+
 # Delay on the register side while a tile is late
 # Each step puts one more buffer between the tap and every register load,
 # so the stops move later together and the tile branch keeps its place.
@@ -168,11 +268,11 @@ for {set round 1} {$round <= 20} {incr round} {
   set added 0
   set skews [tile_skews $neighbours $insertion]
   for {set index 0} {$index < 16} {incr index} {
-    if {[lindex $skews $index 0 2] < -10.0} {
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-        -load_pins [get_pins [lindex $tile_buffers $index]/A] \
-        -buffer_name tile_balance_$index -net_name tile_balance_${index}_net]
-      lset tile_buffers $index [get_full_name $buffer]
+    if {[lindex $skews $index 0 2] < -9.0} {
+      set buffer [delay_in_front [lindex $tile_buffers $index] tile_balance_$index]
+      estimate_parasitics -placement
+      pick_flavor $buffer [list tile_error $index $neighbours $insertion] -placement
+      lset tile_buffers $index $buffer
       incr added
     }
   }
@@ -189,6 +289,7 @@ estimate_parasitics -placement
 set worst [report_tile_skews $reports/cts_tiles.rpt \
   "Tile clock pins against their stops after the tree, placement parasitics (ps)" $neighbours $insertion]
 puts "register delay steps $register_steps, tile delay steps $tile_steps"
+report_stop_spread $reports/cts_stops.rpt "Stop registers after the tree, placement parasitics (ps)"
 if {$worst > 30.0} {
   error [format "stop to tile skew %.1f ps is over 30 ps" $worst]
 }
@@ -246,14 +347,8 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Summary over both corners, setup from SS and hold from FF
-report_clock_skew -setup > $reports/cts_skew.rpt
-report_clock_skew -hold >> $reports/cts_skew.rpt
-report_clock_latency -scenes SS > $reports/cts_latency.rpt
-report_clock_latency -scenes FF >> $reports/cts_latency.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_tree $reports/cts_skew.rpt
+report_slack_summary
 report_design_area
 
 write_db $out/5_1_cts.odb

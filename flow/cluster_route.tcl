@@ -1,18 +1,8 @@
 # Global route of the cluster and repair on its parasitics. Detailed routing
 # is a stage of its own (flow/detail_route.tcl), so that it restarts from here.
 
-source flow/platform.tcl
-set out $::env(OUT)
-set reports $out/reports
-file mkdir $reports
-foreach corner $corners {
-  read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
-}
-read_db $out/5_1_cts.odb
-set_parasitics_model
-set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+source flow/backend_common.tcl
+open_stage $out/5_1_cts.odb 1
 
 # Routing layers
 # Global routes start at M2, because M1 holds the cell pins and rails, and
@@ -38,21 +28,52 @@ estimate_parasitics -global_routing
 # The functional SDC holds scan_en by case analysis, which leaves its nets
 # without slews, so repair would pass over them. It runs with scan_en free,
 # since sign-off judges slew on every net.
+# Extraction read long spine nets up to 30% slower than this stage's
+# estimate, so repair works to 25% below the slew limit and 20% below the
+# capacitance limit. A BUFx2 left from placement drove 157 um of spine at
+# 290 ps of estimated slew against the 320 ps limit.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 read_sdc $::env(SDC_FILE)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+legalize_routed repair_design
+estimate_parasitics -global_routing
+
+# Tiles against their stops on global-route parasitics
+# The stops came out some 12 ps later at global route than the placement
+# estimate of the tree stage said, while the short tile branch hardly moved.
+# Each tile that is early by more than half a buffer gets its delay here,
+# ahead of the timing repair. The flavour of each buffer is left to the
+# ECO on extracted parasitics, because swaps between estimates of this
+# stage left the estimator inconsistent (EST-0104) for the repair after.
+source flow/cluster_tile_clock.tcl
+set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
+set neighbours [tile_neighbour_pins]
+unset_timing_derate
+set tile_steps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set added {}
+  set skews [tile_skews $neighbours $insertion]
+  for {set index 0} {$index < 16} {incr index} {
+    if {[lindex $skews $index 0 2] < -12.5} {
+      lappend added $index [delay_in_front [tile_front $index] tile_route_balance_$index]
+    }
+  }
+  if {![llength $added]} {
+    break
+  }
+  legalize_routed tile_balance_$round
+  estimate_parasitics -global_routing
+  incr tile_steps [expr {[llength $added] / 2}]
+}
+puts "tile delay steps at global route: $tile_steps"
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 
 # Setup repair at SS, then hold at FF, with the margins of the tree stage
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+legalize_routed repair_timing
 estimate_parasitics -global_routing
 
 # Setup again on the legal placement
@@ -64,36 +85,23 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
+legalize_routed repair_setup
 check_placement -verbose
 estimate_parasitics -global_routing
 
 # Timing at global route
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_slack_summary
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end > $reports/grt_setup_ss.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end > $reports/grt_hold_ff.rpt
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_wns [worst_slack_ps max]
+set hold_wns [worst_slack_ps min]
 
 # Tiles against their stops on global-route parasitics, without derates
-source flow/cluster_tile_clock.tcl
-set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
 unset_timing_derate
 report_tile_skews $reports/grt_tiles.rpt "Tile clock pins against their stops at global route (ps)" \
-  [tile_neighbour_pins] $insertion
+  $neighbours $insertion
+report_stop_spread $reports/grt_stops.rpt "Stop registers at global route (ps)"
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 
-# Detailed routing starts only with timing nearly met, because the router
-# takes most of the run and repair after it costs another route. A rejected
-# database is kept for diagnosis under another name.
-if {$setup_wns < $::env(ROUTE_SETUP_FLOOR) || $hold_wns < 0} {
-  write_db $out/5_2_global_rejected.odb
-  error [format "global route leaves setup WNS %.1f ps and hold WNS %.1f ps" $setup_wns $hold_wns]
-}
-write_db $out/5_2_global.odb
+write_route_gate $setup_wns $hold_wns

@@ -2,8 +2,7 @@
 
 # Tile insertion delay from a view
 # The view gives the earliest and the latest register of the tile as the
-# min and max clock tree path of its clk pin. We balance to the middle of
-# the two, where the ring port registers of a balanced tile tree sit.
+# min and max clock tree path of its clk pin, for the report only.
 proc view_insertion {path} {
   set file [open $path]
   set text [read $file]
@@ -24,13 +23,34 @@ proc view_insertion {path} {
   return $delays
 }
 
+# A figure of the tile's ring port registers, written beside the view
+proc ring_port_figure {path name} {
+  if {![file isfile $path]} {
+    error "no ring port figures at $path"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$name (\\S+)\$" $text -> value] || ![string is double -strict $value]} {
+    error "$path has no $name"
+  }
+  return $value
+}
+
+# We balance each tile to the middle of the clock arrivals at its ring port
+# registers, which send to and take from the stops. Their arrivals spread
+# over some 20 ps with most of them at the early end, so the middle, not
+# the mean, keeps the earliest and the latest within the ring skew.
 proc read_tile_insertion {views corners} {
   set insertion {}
   foreach corner $corners {
     lassign [view_insertion $views/rxbf_tile_$corner.lib] early late
-    dict set insertion $corner [expr {($early + $late) / 2.0}]
-    puts [format "tile view %s: clock tree path %.1f to %.1f ps, balanced to %.1f ps" $corner $early $late \
-      [dict get $insertion $corner]]
+    set path $views/rxbf_tile_$corner.ring_port
+    set ring_port [expr {([ring_port_figure $path ring_port_arrival_min_ps] \
+      + [ring_port_figure $path ring_port_arrival_max_ps]) / 2.0}]
+    dict set insertion $corner $ring_port
+    puts [format "tile view %s: clock tree path %.1f to %.1f ps, ring port registers at %.1f ps" $corner \
+      $early $late $ring_port]
   }
   return $insertion
 }
@@ -114,4 +134,72 @@ proc report_tile_skews {path title neighbours insertion} {
   close $report
   puts [format "%s: worst stop to tile skew %.1f ps" $title $worst]
   return $worst
+}
+
+# Spread of each stop's register clock arrivals, at the slow and fast
+# corners, with the derates lifted
+proc report_stop_spread {path title} {
+  set report [open $path w]
+  puts $report $title
+  puts $report [format "%-5s %9s %9s %9s   %9s %9s %9s" stop "mean max" "earliest" "latest" "mean min" "earliest" "latest"]
+  set worst 0.0
+  for {set index 0} {$index <= 16} {incr index} {
+    set row [list $index]
+    foreach property {arrival_max_rise arrival_min_rise} {
+      set arrivals [lmap pin [stop_clock_pins $index] {get_property $pin $property}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      lappend row [mean_arrival [stop_clock_pins $index] $property] $earliest $latest
+      set worst [expr {max($worst, $latest - $earliest)}]
+    }
+    puts $report [format "%-5d %9.1f %9.1f %9.1f   %9.1f %9.1f %9.1f" {*}$row]
+  }
+  puts $report [format "widest stop spread %.1f ps" $worst]
+  close $report
+  puts [format "%s: widest stop spread %.1f ps" $title $worst]
+  return $worst
+}
+
+# A delay buffer in front of a clock buffer, placed beside it so that
+# legalization moves it little
+proc delay_in_front {front name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [[sta::sta_to_db_inst [get_cells $front]] getLocation]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $front/A] \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net]
+  return [get_full_name $buffer]
+}
+
+# One delay buffer adds about 25 ps at SS, too coarse for the ring, so it
+# takes whichever threshold flavour leaves the smallest error, as the
+# script given measures it. The swap keeps every wire.
+proc pick_flavor {buffer error_script parasitics} {
+  set best ""
+  foreach flavor {L R SL} {
+    replace_cell $buffer BUFx4_ASAP7_75t_$flavor
+    set error [uplevel #0 $error_script]
+    if {$best eq "" || $error < $best_error} {
+      set best $flavor
+      set best_error $error
+    }
+  }
+  replace_cell $buffer BUFx4_ASAP7_75t_$best
+  estimate_parasitics $parasitics
+}
+
+proc stop_error {index target} {
+  return [expr {abs($target - [mean_arrival [stop_clock_pins $index] arrival_max_rise])}]
+}
+
+proc tile_error {index neighbours insertion} {
+  set stops [mean_arrival [lindex $neighbours $index] arrival_max_rise]
+  set pin [get_property [get_pins u_tile_$index/clk] arrival_max_rise]
+  return [expr {abs($pin + [dict get $insertion [lindex [dict keys $insertion] 0]] - $stops)}]
+}
+
+# The buffer that drives a tile's clk pin
+proc tile_front {index} {
+  set net [[[ord::get_db_block] findInst u_tile_$index] findITerm clk]
+  return [[[[$net getNet] getFirstOutput] getInst] getName]
 }

@@ -1,13 +1,7 @@
 # Clock tree of the tile, then setup and hold repair against the built tree
 
-source flow/platform.tcl
-set out $::env(OUT)
-set reports $out/reports
-file mkdir $reports
-read_db $out/4_place.odb
-set_parasitics_model
-set_dont_use $dont_use_cells
-read_sdc $::env(SDC_FILE)
+source flow/backend_common.tcl
+open_stage $out/4_place.odb 0
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
@@ -49,12 +43,8 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Summary over both corners, setup from SS and hold from FF
-report_clock_skew -setup > $reports/cts_skew.rpt
-report_clock_skew -hold >> $reports/cts_skew.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_tree $reports/cts_skew.rpt
+report_slack_summary
 report_design_area
 
 write_db $out/5_1_cts.odb

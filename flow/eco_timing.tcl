@@ -1,26 +1,20 @@
-# Timing ECO on a routed and filled database by threshold swaps
+# Electrical repair and timing ECO on a routed and filled database
 #
-# Every ASAP7 cell has the same layout in its three threshold flavours but
-# the implant, so a swap needs no new routing and leaves the extraction
-# valid. Hold misses at FF take a slower flavour on their data path or at
-# the launching register, where setup at SS can afford it. Setup misses at
-# SS take a faster flavour where hold at FF can afford it.
+# Slew, capacitance and fanout misses are repaired first, so that the
+# threshold swaps work on the final wires. Every ASAP7 cell has the same
+# layout in its three threshold flavours but the implant, so a swap needs no
+# new routing and leaves the extraction valid. Hold misses at FF take a
+# slower flavour on their data path or at the launching register, where
+# setup at SS can afford it. Setup misses at SS take a faster flavour where
+# hold at FF can afford it.
 
-source flow/platform.tcl
-set out $::env(OUT)
-set reports $out/reports
-file mkdir $reports
-if {[info exists ::env(TILE_VIEWS)]} {
-  foreach corner $corners {
-    read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
-  }
-}
+source flow/backend_common.tcl
+source flow/layout_common.tcl
 read_db $::env(ECO_SOURCE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_extracted $::env(ECO_SPEF)
+set_parasitics_model
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
 
 # Targets and the guard on the other side, in ps as the SDC
 set hold_target $::env(ECO_HOLD_TARGET)
@@ -130,7 +124,202 @@ proc report_state {label} {
   puts [format "%-24s setup WNS at SS %7.1f ps, hold WNS at FF %7.1f ps" $label $setup $hold]
 }
 
+# Slew, capacitance and fanout misses
+# Sign-off judges these in every mode, so the ports that this mode holds by
+# case analysis are freed for the check. They stay free until the SDC is
+# read again or the caller holds them low again.
+proc check_electrical {file} {
+  foreach name $::env(ECO_FREE_PORTS) {
+    unset_case_analysis [get_ports $name]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                [sta::max_fanout_violation_count]]
+  puts [format "%-24s slew %d, capacitance %d, fanout %d" [file rootname [file tail $file]] {*}$misses]
+  return $misses
+}
+
+# Master, place and orientation of every cell but the fill
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+      dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+
+# Pins of every signal net
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 report_state "before"
+
+# Electrical repair
+# The repair buffers or resizes, and those cells and their nets are placed
+# and routed again. It sees the misses on extracted parasitics but sizes its
+# buffers on estimated wires, and at global routing the estimates read the
+# cluster's long scan enable nets at 188 to 244 ps where extraction gave up
+# to 345 ps. So it works to a margin below the limits, and runs again on a
+# new extraction for what is left.
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+set margin $::env(ECO_ELECTRICAL_MARGIN)
+set misses [check_electrical $reports/eco_electrical_before.rpt]
+set pass 0
+set extracted 0
+while {[tcl::mathop::+ {*}$misses] > 0 && $pass < 3} {
+  incr pass
+  set places [cell_places $block]
+  set pins [net_pins $block]
+
+  # Repair with the global router listening
+  global_route -start_incremental
+  repair_design -slew_margin $margin -cap_margin $margin
+  if {[cell_places $block] eq $places} {
+    global_route -end_incremental
+    puts "electrical pass $pass: the repair changed nothing"
+    break
+  }
+
+  # Places for the new and resized cells only
+  # Every other cell is locked, because the legalizer would otherwise push
+  # neighbours aside and their nets would lose their wires.
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires
+  set rerouted [dict create]
+  dict for {name place} [cell_places $block] {
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name pin_list} [net_pins $block] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $pin_list} {
+      dict set rerouted $name [$block findNet $name]
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "electrical pass $pass: [dict size $rerouted] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
+
+  # Detailed route of those nets
+  # The router keeps the wires of the other nets only in its first pass. It
+  # then rips up nets near its markers anywhere in the block, and it reads
+  # markers on an untouched routed block too. It writes every net back at
+  # the end without the min-area patches of the nets that kept their wires,
+  # so a layout that took this path needs the sign-off DRC again.
+  # It can also stop on a pin without an access point (DRT-1231) on a net
+  # that kept its wires. That net loses its wires too and the route runs
+  # again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_route_drc_$pass.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      puts "electrical pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
+      break
+    }
+    set stranded {}
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      if {[string match PIN/* $pin_name]} {
+        set term [$block findBTerm [string range $pin_name 4 end]]
+      } else {
+        set term [$block findITerm $pin_name]
+      }
+      if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+        lappend stranded [$term getNet]
+      }
+    }
+    if {$attempt == 3 || ![llength $stranded]} {
+      error $message
+    }
+    foreach net $stranded {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "electrical pass $pass: [llength $stranded] more nets to route after DRT-1231"
+  }
+
+  # Every signal net with more than one pin must have wires
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
+  }
+
+  # Fill and extraction
+  place_fill
+  extract_layout $out/6_eco.spef
+  set extracted 1
+  read_extracted $out/6_eco.spef
+  report_state "electrical pass $pass"
+  set misses [check_electrical $reports/eco_electrical_$pass.rpt]
+}
+foreach name $::env(ECO_FREE_PORTS) {
+  set_case_analysis 0 [get_ports $name]
+}
+
+# Without a repair the swaps leave the extraction as it was
+if {!$extracted} {
+  file copy -force $::env(ECO_SPEF) $out/6_eco.spef
+}
+
+# Tile clock trim, at the cluster
+if {[info exists ::env(TILE_VIEWS)]} {
+  source flow/cluster_tile_clock.tcl
+  source flow/cluster_clock_trim.tcl
+  trim_tile_clocks $reports/eco_tiles.rpt
+  read_extracted $out/6_eco.spef
+  report_state "tile clock trim"
+}
+
 set swaps 0
 
 # Hold
@@ -156,16 +345,6 @@ for {set round 1} {$round <= 20} {incr round} {
 puts "threshold swaps: $swaps"
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end > $reports/eco_setup_ss.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end > $reports/eco_hold_ff.rpt
+check_electrical $reports/eco_electrical.rpt
 
-# Database, DEF and netlist, without the physical-only cells in the netlist
-write_db $out/6_eco.odb
-write_def $out/6_eco.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $out/6_eco.v
+write_layout 6_eco

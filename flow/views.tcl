@@ -33,6 +33,35 @@ if {$routed} {
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
+# Clock arrival at the tile's ring port registers
+# The cluster clocks each tile early by the arrival at these registers, so
+# that they and the stop registers at the other end of each ring path are
+# clocked together. The view states only the earliest and latest register
+# of the whole tile, so the figure goes beside it, nominal as the view.
+if {$design eq "rxbf_tile"} {
+  unset_timing_derate
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_ring_port/* $name] || [string match u_ring_port.* $name]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no ring port registers in $design"
+  }
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set figures [open $views/${design}_$corner.ring_port w]
+  puts $figures [format "ring_port_registers %d" [llength $arrivals]]
+  puts $figures [format "ring_port_arrival_mean_ps %.2f" [expr {$sum / [llength $arrivals]}]]
+  puts $figures [format "ring_port_arrival_min_ps %.2f" [tcl::mathfunc::min {*}$arrivals]]
+  puts $figures [format "ring_port_arrival_max_ps %.2f" [tcl::mathfunc::max {*}$arrivals]]
+  close $figures
+}
+
 # The abstract is the same at every corner, so the slow session writes it
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -131,10 +131,11 @@ foreach clock [get_clocks *] {
 }
 
 # Tile clock pins against the stops
-# The tile view states the earliest and latest register of the tile as the
-# min and max clock tree path of its clk pin, and the tile's ring port
-# registers sit between the two. The top must deliver the clock to each tile
-# pin that much ahead of the stops on both ring paths of the tile.
+# The tile view states the earliest and latest register of the whole tile
+# as the min and max clock tree path of its clk pin. The arrivals at the
+# tile's ring port registers are written beside the view, and the top must
+# deliver the clock to each tile pin ahead of the stops on both ring paths
+# of the tile by the middle of those arrivals.
 proc view_insertion {path} {
   set file [open $path]
   set text [read $file]
@@ -167,10 +168,27 @@ proc register_clock_pins {pins} {
   return $found
 }
 
+proc ring_port_figure {path name} {
+  if {![file isfile $path]} {
+    fail_now "no ring port figures at $path"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$name (\\S+)\$" $text -> value] || ![string is double -strict $value]} {
+    fail_now "$path has no $name"
+  }
+  return $value
+}
+
 if {$level eq "cluster"} {
   lassign [view_insertion $view] earliest latest
-  set tile_insertion [expr {($earliest + $latest) / 2.0}]
-  puts [format "tile view  %s, clock tree path %.1f to %.1f ps, insertion %.1f ps" $view $earliest $latest $tile_insertion]
+  set ring_port [file rootname $view].ring_port
+  set ring_earliest [ring_port_figure $ring_port ring_port_arrival_min_ps]
+  set ring_latest [ring_port_figure $ring_port ring_port_arrival_max_ps]
+  set tile_insertion [expr {($ring_earliest + $ring_latest) / 2.0}]
+  puts [format "tile view  %s, clock tree path %.1f to %.1f ps, ring port registers %.1f to %.1f ps, insertion %.1f ps" \
+    $view $earliest $latest $ring_earliest $ring_latest $tile_insertion]
   set worst 0.0
   for {set tile 0} {$tile < 16} {incr tile} {
     set stops [register_clock_pins [concat \

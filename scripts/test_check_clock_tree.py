@@ -1,5 +1,6 @@
-# The clock tree check must fail on a tile without a tree, and on a cluster
-# whose tile view states an insertion delay 100 ps longer than the real one
+# The clock tree check must fail on a tile without a tree, on a cluster
+# whose tile view states an insertion delay 100 ps longer than the real one,
+# and on a tile view without its ring port figures
 #   python3 scripts/test_check_clock_tree.py WORK_DIR PLACED_TILE_DB CLUSTER_DB TILE_VIEW [CLUSTER_SPEF]
 import os
 import re
@@ -43,7 +44,23 @@ def late_view(view, work):
         raise SystemExit(f"{view} lacks a clock tree path on its clk pin")
     bad = work / f"late_{view.name}"
     bad.write_text(head + tail)
+
+    # The ring port arrivals beside the view, moved the same way
+    figures = view.with_suffix(".ring_port").read_text()
+    figures, count = re.subn(r"^(ring_port_arrival_\w+_ps) ([-0-9.eE]+)$",
+                             lambda m: f"{m.group(1)} {float(m.group(2)) + SHIFT_PS:.2f}", figures, flags=re.M)
+    if count < 2:
+        raise SystemExit(f"{view.with_suffix('.ring_port')} lacks the ring port arrivals")
+    bad.with_suffix(".ring_port").write_text(figures)
     return bad
+
+
+def bare_view(view, work):
+    # The view alone, without its ring port figures
+    bare = work / f"bare_{view.name}"
+    bare.write_text(view.read_text())
+    bare.with_suffix(".ring_port").unlink(missing_ok=True)
+    return bare
 
 
 def main(arguments):
@@ -60,6 +77,8 @@ def main(arguments):
     status, output = run_check("cluster", cluster, spef, late_view(view, work))
     late_tiles = sum(line.startswith("FAIL  tile-pins-") for line in output.splitlines())
     results.append((f"tile view {SHIFT_PS:.0f} ps late", status == 1 and late_tiles == 16))
+    status, output = run_check("cluster", cluster, spef, bare_view(view, work))
+    results.append(("tile view without ring port figures", status == 1 and "no ring port figures" in output))
 
     for name, caught in results:
         print(f"{'caught' if caught else 'MISSED'}  {name}")

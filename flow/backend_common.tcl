@@ -1,0 +1,106 @@
+# Set-up and steps that the back-end stages of both levels share
+
+source flow/platform.tcl
+set out $::env(OUT)
+set reports $out/reports
+file mkdir $reports
+
+# Tile views, at the cluster
+if {[info exists ::env(TILE_VIEWS)]} {
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(TILE_VIEWS)/rxbf_tile_$corner.lib
+  }
+}
+
+# A stage's database and constraints
+# The SDC measures its port budgets from the mean clock arrival at the
+# registers once the tree is built, so a stage after the tree reads it with
+# that flag set.
+proc open_stage {db tree_built} {
+  global dont_use_cells
+  read_db $db
+  set_parasitics_model
+  set_dont_use $dont_use_cells
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC_FILE)
+}
+
+# Legal placement inside an incremental global route
+proc legalize_routed {name} {
+  global reports
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt
+}
+
+# Slack summary, setup from SS and hold from FF
+proc report_slack_summary {} {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Clock tree figures of a stage
+proc report_tree {file} {
+  global corners
+  report_clock_skew -setup > $file
+  report_clock_skew -hold >> $file
+  foreach corner $corners {
+    report_clock_latency -scenes $corner >> $file
+  }
+}
+
+# Worst slack of a scene, or of all, in ps
+proc worst_slack_ps {side {scene ""}} {
+  if {$scene eq ""} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  }
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+
+# Detailed routing starts only with timing nearly met, because the router
+# takes most of the run and repair after it costs another route. A rejected
+# database is kept for diagnosis under another name.
+proc write_route_gate {setup_wns hold_wns} {
+  global out
+  if {$setup_wns < $::env(ROUTE_SETUP_FLOOR) || $hold_wns < 0} {
+    write_db $out/5_2_global_rejected.odb
+    error [format "global route leaves setup WNS %.1f ps and hold WNS %.1f ps" $setup_wns $hold_wns]
+  }
+  write_db $out/5_2_global.odb
+}
+
+# Database, DEF and a netlist without the taps and fill, which have no logic
+proc write_layout {stem} {
+  global out
+  write_db $out/$stem.odb
+  write_def $out/$stem.def
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $out/$stem.v
+}
+
+# Extracted parasitics into every corner, with the SDC read on both sides
+# The SDC's port budgets count from the mean clock arrival that it measures
+# when it is read, so it is read again once the parasitics are in. A load
+# that the SDC sets after the parasitics is timed wrongly until they are
+# read again, so they are read twice.
+proc read_extracted {spef} {
+  global corners
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(SDC_FILE)
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
