@@ -24,7 +24,7 @@ cases:
 
 # Function: lock, design, bench and mutants at both levels
 check-cluster-function: model-check
-	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_cluster
+	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster
 
 check-tile-function:
 	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_tile

@@ -45,7 +45,7 @@ figure.
 
 This is what CI runs (`.ci/run`). It checks the reference model and its
 cases, runs `signoff run --only lock,design,bench,mutants` on the tile and
-`--only lock,design,bench,coverage,mutants,goals` on the cluster (whose
+`--only lock,design,bench,coverage,mutants` on the cluster (whose
 bench covers the tile's RTL too), builds the tile and the cluster through
 placement with scan, runs `signoff run --early` on the placed tile and on the
 cluster's synthesised netlist, simulates a shift through every chain of the
