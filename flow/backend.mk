@@ -70,7 +70,7 @@ $(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_2_route.inputs
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/5_2_route.log flow/detail_route.tcl
 
 # 6. Fill, final database, DEF and netlist, extracted timing and a picture
-$(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.inputs
+$(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def &: $(TILE_DIR)/6_final.inputs
 	$(TILE_ENV) CORNERS="SS FF" $(OPENROAD_RUN) -log $(TILE_LOGS)/6_final.log flow/finish.tcl
 	$(KLAYOUT_PYTHON) flow/layout_picture.py $(TILE_DIR)/reports/final_boxes.txt $(TILE_DIR)/reports/final.png
 
@@ -80,7 +80,7 @@ $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.inputs
 $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
 $(TILE_DIR)/6_eco.spef: $(TILE_DIR)/6_eco.odb ;
 
-$(TILE_DIR)/6_eco.odb $(TILE_DIR)/6_eco.def $(TILE_DIR)/6_eco.v: $(TILE_DIR)/6_eco.inputs
+$(TILE_DIR)/6_eco.odb $(TILE_DIR)/6_eco.def $(TILE_DIR)/6_eco.v &: $(TILE_DIR)/6_eco.inputs
 	$(TILE_ENV) CORNERS="SS FF" ECO_SOURCE=$(TILE_DIR)/6_final.odb ECO_SPEF=$(TILE_DIR)/6_final.spef \
 	  ECO_HOLD_TARGET=$(TILE_ECO_HOLD_TARGET) ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_GUARD=$(TILE_ECO_GUARD) \
 	  ECO_ELECTRICAL_MARGIN=$(TILE_ECO_ELECTRICAL_MARGIN) ECO_FREE_PORTS="$(TILE_ECO_FREE_PORTS)" \

@@ -88,7 +88,7 @@ $(CLUSTER_DIR)/5_2_route.odb: $(CLUSTER_DIR)/5_2_route.inputs
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/5_2_route.log flow/detail_route.tcl
 
 # 6. Fill, final database, DEF and netlist, extracted timing and a picture
-$(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v: $(CLUSTER_DIR)/6_final.inputs
+$(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v &: $(CLUSTER_DIR)/6_final.inputs
 	$(CLUSTER_BACKEND_ENV) $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/6_final.log flow/finish.tcl
 	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) $(OPENROAD) -no_init -no_splash -threads $(CLUSTER_THREADS) -gui \
 	  -log $(CLUSTER_LOGS)/6_image.log flow/cluster_final_image.tcl
@@ -99,7 +99,7 @@ $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v: 
 $(CLUSTER_DIR)/6_final.spef: $(CLUSTER_DIR)/6_final.odb ;
 $(CLUSTER_DIR)/6_eco.spef: $(CLUSTER_DIR)/6_eco.odb ;
 
-$(CLUSTER_DIR)/6_eco.odb $(CLUSTER_DIR)/6_eco.def $(CLUSTER_DIR)/6_eco.v: $(CLUSTER_DIR)/6_eco.inputs
+$(CLUSTER_DIR)/6_eco.odb $(CLUSTER_DIR)/6_eco.def $(CLUSTER_DIR)/6_eco.v &: $(CLUSTER_DIR)/6_eco.inputs
 	$(CLUSTER_BACKEND_ENV) ECO_SOURCE=$(CLUSTER_DIR)/6_final.odb ECO_SPEF=$(CLUSTER_DIR)/6_final.spef \
 	  ECO_HOLD_TARGET=$(CLUSTER_ECO_HOLD_TARGET) ECO_SETUP_TARGET=$(CLUSTER_ECO_SETUP_TARGET) ECO_GUARD=$(CLUSTER_ECO_GUARD) \
 	  ECO_ELECTRICAL_MARGIN=$(CLUSTER_ECO_ELECTRICAL_MARGIN) ECO_FREE_PORTS="$(CLUSTER_CASE_PORTS)" \
@@ -130,17 +130,33 @@ $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef: $(CLUSTER_DIR)/views_final.inputs
 	done
 
 # Everything that chip integration takes, in one folder
+# The parasitics are the ECO's, which match the netlists after the ECO. The
+# pin order comes from the final cluster layout, and every view is then read
+# back in fresh KLayout and OpenSTA sessions, whose reports stay beside them.
 HANDOFF_DIR = build/handoff
-handoff: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_DIR)/6_final.gds $(TILE_VIEWS_FINAL)/rxbf_tile.lef \
-  $(TILE_DIR)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
+HANDOFF_TEST_DIR = build/handoff_test
+handoff: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_DIR)/6_final.gds $(CLUSTER_DIR)/6_eco.spef \
+  $(TILE_VIEWS_FINAL)/rxbf_tile.lef $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_eco.spef
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
 	cp $(CLUSTER_DIR)/6_final.gds $(HANDOFF_DIR)/rxbf_cluster.gds
 	cp $(CLUSTER_DIR)/6_eco.v $(HANDOFF_DIR)/rxbf_cluster.v
-	cp $(CLUSTER_DIR)/6_final.spef $(HANDOFF_DIR)/rxbf_cluster.spef
+	cp $(CLUSTER_DIR)/6_eco.spef $(HANDOFF_DIR)/rxbf_cluster.spef
 	cp $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_VIEWS_FINAL)/rxbf_cluster_*.lib $(HANDOFF_DIR)/
 	cp constraints/rxbf_cluster.func.sdc constraints/rxbf_cluster.scan_shift.sdc $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/6_final.gds $(HANDOFF_DIR)/rxbf_tile.gds
 	cp $(TILE_DIR)/6_eco.v $(HANDOFF_DIR)/rxbf_tile.v
-	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/rxbf_tile.spef
+	cp $(TILE_DIR)/6_eco.spef $(HANDOFF_DIR)/rxbf_tile.spef
 	cp $(TILE_VIEWS_FINAL)/rxbf_tile.lef $(TILE_VIEWS_FINAL)/rxbf_tile_*.lib $(HANDOFF_DIR)/
 	cp constraints/rxbf_tile.func.sdc constraints/rxbf_tile.scan_shift.sdc $(HANDOFF_DIR)/
+	$(CLUSTER_PYTHON) flow/pin_order.py $(CLUSTER_DIR)/6_eco.odb $(HANDOFF_DIR)/rxbf_cluster_pins.csv
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/handoff_readback.py $(HANDOFF_DIR) rxbf_tile \
+	  $(HANDOFF_DIR)/readback/rxbf_tile.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/handoff_readback.py $(HANDOFF_DIR) rxbf_cluster \
+	  $(HANDOFF_DIR)/readback/rxbf_cluster.txt --block rxbf_tile --pins
+
+# The read-back seen to fail on bad tile views, from the gathered folder
+.PHONY: test-handoff-readback
+test-handoff-readback:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/test_handoff_readback.py $(HANDOFF_DIR) rxbf_tile \
+	  $(HANDOFF_TEST_DIR)

@@ -50,3 +50,113 @@ proc trim_tile_clocks {report} {
     $neighbours $insertion
   puts "tile clock trim: $swaps swaps"
 }
+
+# Port registers against their mean clock arrival
+# Sign-off holds the registers at the ports to within 5% of the period of
+# their mean arrival. The gated branches of the ingest FIFO come out early
+# (57.4 ps against 55.6 in cluster-signoff-3), so the clock driver of each
+# register that is early by more than the target takes a slower flavour,
+# and of one that is late a faster one, round by round. The scan ports and
+# the register port's cfg_clk side take no part.
+proc port_register_clock_pins {} {
+  set starts {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend starts $port
+    }
+  }
+  set ends {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend ends $port
+    }
+  }
+  set cells {}
+  foreach pin [concat [get_fanout -from $starts -endpoints_only -flat] [get_fanin -to $ends -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[get_property $cell ref_name] eq "rxbf_tile" || [string match u_reg_port* $name]} {
+      continue
+    }
+    dict set cells $name $cell
+  }
+  set pins {}
+  dict for {name cell} $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+
+proc trim_port_registers {target report} {
+  set pins [port_register_clock_pins]
+  set swaps 0
+  set file [open $report w]
+  for {set round 1} {$round <= 6} {incr round} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early [dict create]
+    set late [dict create]
+    foreach pin $pins arrival $arrivals {
+      set driver [clock_driver $pin]
+      if {$driver eq ""} {
+        continue
+      }
+      if {$arrival < $mean - $target} {
+        # A driver that is already the slowest flavour passes the step to
+        # the buffer or clock gate in front of it
+        while {[string match *_ASAP7_75t_R [get_property $driver ref_name]]} {
+          set input [get_pins -quiet -of_objects $driver -filter "lib_pin_name == A || lib_pin_name == CLK"]
+          if {$input eq ""} {
+            break
+          }
+          set upstream [clock_driver [lindex $input 0]]
+          if {$upstream eq ""} {
+            break
+          }
+          set driver $upstream
+        }
+        dict set early [get_full_name $driver] $driver
+      } elseif {$arrival > $mean + $target} {
+        dict set late [get_full_name $driver] $driver
+      }
+    }
+    puts $file [format "round %d: %d port registers, mean %.1f ps, %.1f to %.1f ps, %d early and %d late drivers" \
+      $round [llength $pins] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [dict size $early] [dict size $late]]
+    set changed 0
+    foreach {drivers from to} [list $early {L SL} {R L} $late {R L} {L SL}] {
+      dict for {name cell} $drivers {
+        set master [get_property $cell ref_name]
+        foreach old $from new $to {
+          if {[regexp "^(.*_ASAP7_75t_)$old\$" $master -> stem] && [get_lib_cells -quiet */$stem$new] ne ""} {
+            replace_cell $cell $stem$new
+            puts $file "  $name $master -> $stem$new"
+            incr changed
+            break
+          }
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    incr swaps $changed
+  }
+  close $file
+  puts "port register trim: $swaps swaps"
+}

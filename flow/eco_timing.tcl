@@ -318,6 +318,13 @@ if {[info exists ::env(TILE_VIEWS)]} {
   trim_tile_clocks $reports/eco_tiles.rpt
   read_extracted $out/6_eco.spef
   report_state "tile clock trim"
+
+  # Sign-off read the ingest FIFO's gated branches 57.5 ps before the mean
+  # of the port registers, against its limit of 55.6 ps, where this session
+  # reads them only 22 ps early. Holding the port registers within 15 ps
+  # here moves those branches 15 ps later.
+  trim_port_registers 15.0 $reports/eco_port_registers.rpt
+  report_state "port register trim"
 }
 
 set swaps 0
