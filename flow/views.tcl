@@ -27,6 +27,16 @@ set_parasitics_model
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # The SDC's port budgets asked for arrivals before the extraction, and the
+  # timer keeps the net models of that moment. The ring_inject register of
+  # the tile then read 185.0 ps at SS where 221.1 ps is right, and the view
+  # took the same early clock path. The SDC and the parasitics are read
+  # again, the parasitics from a file, as the other stages do.
+  set spef $out/views_$corner.spef
+  write_spef $spef
+  read_sdc $::env(SDC_FILE)
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -20,10 +20,10 @@ OWN_SIGNOFF_DIR ?= build/signoff
 ifeq ($(OWN_FROM),final)
 OWN_TILE_DB = $(TILE_DIR)/6_eco.odb
 OWN_TILE_NETLIST = $(TILE_DIR)/6_eco.v
-OWN_TILE_SPEF = $(TILE_DIR)/6_final.spef
+OWN_TILE_SPEF = $(TILE_DIR)/6_eco.spef
 OWN_CLUSTER_DB = $(CLUSTER_DIR)/6_eco.odb
 OWN_CLUSTER_NETLIST = $(CLUSTER_DIR)/6_eco.v
-OWN_CLUSTER_SPEF = $(CLUSTER_DIR)/6_final.spef
+OWN_CLUSTER_SPEF = $(CLUSTER_DIR)/6_eco.spef
 OWN_TILE_VIEW = $(TILE_DIR)/views_final/rxbf_tile_CORNER.lib
 else ifeq ($(OWN_FROM),signoff)
 OWN_TILE_DB = $(OWN_SIGNOFF_DIR)/rxbf_tile/layout/final.odb
