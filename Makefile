@@ -53,12 +53,14 @@ check: check-cluster-function check-tile-function check-flow
 
 # Release: both levels to GDS, the whole sign-off of each, then the own checks
 # With make -j2 or more, the tile's sign-off runs beside the cluster's back
-# end, which needs only the tile's views and GDS.
+# end, which needs only the tile's views and GDS. The cluster's sign-off
+# waits for the tile's, whose PASS on the same GDS its levels check reads,
+# and which empties its folder when it starts.
 .PHONY: signoff-tile signoff-cluster
 signoff-tile: tile-gds tile-views-final
 	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_tile
 
-signoff-cluster: cluster-gds cluster-views-final
+signoff-cluster: signoff-tile cluster-gds cluster-views-final
 	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_cluster
 
 signoff: signoff-tile signoff-cluster
