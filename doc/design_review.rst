@@ -157,7 +157,8 @@ reading itself. Each fix below names the run or test that covers it.
        one edge before the output FIFO enters reset. The pin feeds only
        registers beside it (Specification, Reset).
      - ``test=reset_core`` checks both ports on every edge of three
-       resets and fails on the old port term; setup in cluster-route-4
+       resets and fails on the old port term; no ``rst_n`` path among the
+       worst in cluster-signoff-5 (setup +3.98 ps)
    * - RD-2
      - high
      - Each stop's scan enable net carried some 75 flops behind one
@@ -168,7 +169,8 @@ reading itself. Each fix below names the run or test that covers it.
        its pins and wire. Global-route repair works 25% below the slew
        limit, and the ECO repairs slew, capacitance and fanout on the
        extracted layout with incremental routing.
-     - cluster-route-4 and the electrical check of cluster-signoff-3
+     - electrical passes in cluster-signoff-3 to -6, and the ECO found no
+       miss on cluster-route-4 and -5
    * - RD-3
      - high
      - The stock register tree spread one stop's registers over 50 ps and
@@ -178,14 +180,17 @@ reading itself. Each fix below names the run or test that covers it.
        arrival, and each tile pin is balanced against the middle of its
        ring port registers' arrivals, written beside the view, at the tree,
        at global route and by flavour swaps on the extracted layout.
-     - flat timing and the clock tree check on cluster-route-4
+     - still open: flat timing reads 61.8 ps on cluster-route-4 and 32.8 ps
+       at SS, 38.2 ps at FF on cluster-route-5 (signoff/pending)
    * - RD-4
      - medium
      - The timing ECO read the SDC before the parasitics, so the port
        budgets counted from a mean clock arrival without wires.
      - The ECO and the final report read the SDC, the parasitics, the SDC
-       and the parasitics again.
-     - tile-route-2 and tile-signoff-4
+       and the parasitics again. The view stage had the same fault and now
+       reads both again after its extraction.
+     - tile-route-2 (ECO hold +5.5 ps against sign-off's +5.4 ps),
+       cluster-route-5
    * - RD-5
      - medium
      - The cluster was placed and clock-treed on the tile's views from
@@ -193,11 +198,13 @@ reading itself. Each fix below names the run or test that covers it.
      - Every cluster stage from the floorplan on lists the final tile
        views among its inputs, so make rebuilds the tile to its final
        views first.
-     - ``make -n cluster-place`` from an empty build, cluster-route-4
+     - ``make -n cluster-place`` from an empty build lists the tile's
+       stages to its final views first; cluster-route-4 and -5
    * - RD-6
      - low
      - The tile and cluster back ends repeated each other in fill, final
        reports and tree reporting.
      - One fill and final stage with per-level settings, and shared steps
-       for the tree and route reports.
+       for the tree and route reports, fill and extraction. The repair steps
+       of the tree and route stages still repeat each other.
      - tile-route-2 and cluster-route-4 ran the shared scripts

@@ -32,19 +32,33 @@ them in ``build/handoff/``.
        ``rxbf_tile.gds``, both streamed by KLayout from the final DEF
    * - LEF abstract
      - outline, signal pins in the order below, supply pins on M9 (tile:
-       M6), obstructions over every routed layer
+       M6), obstructions over every routed layer (cluster M1 to M9). The M8
+       straps of the mesh are covered by the obstruction and have no pin.
+   * - pin order
+     - ``rxbf_cluster_pins.csv``, every pin by edge and in order along it,
+       with layer, offset and width in um, generated from the final
+       database by ``flow/pin_order.py``
    * - Liberty
      - one view for each of SS, TT and FF, each written in a session with
-       only that corner loaded, from the extracted layout. The tile's views
-       are written without the SDC's input driving cell. The cluster's views
-       still carry it (BUFx4 on every input), so their input arcs include
-       that cell's delay and make hold at the SoC level look better than it is.
+       only that corner loaded, from the extracted layout, without the SDC's
+       input driving cell. The SDC and the parasitics are read again after
+       the extraction, since views written before that fix stated a tile
+       clock path up to 36 ps too early.
    * - netlist
-     - Verilog of each level after its timing ECO, without fill and taps
+     - Verilog of each level after its ECO, without fill and taps
    * - SPEF
-     - extracted parasitics of each level, one set of rules for every corner
+     - the ECO's parasitics of each level (``6_eco.spef``), which match the
+       netlists. The kit has one set of extraction rules, so one file serves
+       every corner.
    * - SDC
-     - functional and scan shift modes of each level
+     - functional and scan shift modes of each level. They source the
+       installed sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so
+       the SoC must provide that procedure or replace the port budgets by
+       fixed delays.
+   * - read-back
+     - ``readback/rxbf_tile.txt`` and ``readback/rxbf_cluster.txt``: each
+       view read again in fresh KLayout and OpenSTA sessions by
+       ``scripts/handoff_readback.py``
 
 Pins
 ----
@@ -147,10 +161,21 @@ Clocks and resets
      - east, M6
      - 100 MHz (10 ns), asynchronous to ``clk``
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` high. Once the
-cluster's clock tree is built, its Liberty view will state the insertion
-delay from the ``clk`` pin to its registers. The port budgets below count
-from that arrival, so the SoC clock tree should allow for it.
+In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
+cluster's Liberty views state the clock tree paths from each clock pin
+(cluster-route-5, in ps, rise):
+
+=========  =================  =================  =================
+clock      SS min / max       TT min / max       FF min / max
+=========  =================  =================  =================
+``clk``    322.3 / 234.4      253.5 / 187.2      213.8 / 161.0
+``cfg_clk`` 47.1 / 53.5       36.2 / 41.0        30.0 / 34.2
+=========  =================  =================  =================
+
+For ``clk`` the view's minimum exceeds its maximum, which we have not
+explained; sign-off measures the mean insertion over the top's registers at
+423.0 ps at SS (cluster-signoff-6). The port budgets below count from the
+mean arrival at the registers, so the SoC clock tree should allow for it.
 
 .. list-table::
    :header-rows: 1

@@ -675,18 +675,28 @@ measured by flat timing across both levels, because sign-off times the top
 against the Liberty view of the tile and does not compare the two.
 
 The tree builder makes the register trees of the top with the tile pins
-taken off the clock net. The tiles then get a branch of their own, a binary
-tree down the central lane of the spine (middle of the columns, pairs of
-rows, rows, one buffer a tile) that starts on the trunk's first branching
-net. Each tile's pin arrival plus the tile's insertion delay, taken as the
-middle of its view's clock tree path (157.9 ps at SS, 93.1 ps at FF), is
-balanced to the mean arrival of the stop registers on its two ring paths,
-by buffers at the tap while the tiles are late and in front of a tile's own
-buffer while it is early. After global routing the tile pins stood within
-28.4 ps of that target (cluster-route-2). Flat timing across both final
-netlists reads the skew between the ``ring_inject`` register of a tile and
-the stop register that it steers at up to 64.2 ps at FF, against the 30 ps
-allowed, so this balance does not yet meet the plan (signoff/pending).
+taken off the clock net. Each stop then gets a small tree of its own: its
+registers, about 85, move onto one leaf net, in bands of at most 30 by
+height, with a BUFx12f at the centre of each band and one at the centre of
+the stop. A stop's registers then stand within 2 to 6 ps of each other, where
+the stock tree spread them over 50 ps. The tree builder leaves its sinks
+some 55 ps apart, so each stop that is early gets BUFx4 delay buffers in
+front of its own until it is within 9 ps of the latest stop. A BUFx4 adds
+about 25 ps at SS, so each takes the threshold flavour that leaves the
+smallest error.
+
+The tiles get a branch of their own, a binary tree down the central lane of
+the spine (middle of the columns, pairs of rows, rows, one buffer a tile)
+that starts on the trunk's first branching net. Each tile pin is balanced
+against the mean arrival of the stop registers on its two ring paths, by
+the middle of the clock arrivals at the tile's ring port registers, which
+the tile's view stage writes beside each Liberty view (197.8 to 221.1 ps at
+SS and 116.3 to 143.0 ps at FF, tile-route-2). Delay buffers go in front of
+an early tile's own buffer at the tree stage, again at global route, where
+the stops come out some 12 ps later than the tree stage's estimate, and the
+ECO swaps their flavours on the extracted layout. A BUFx4 in the same
+flavours as the tile's own tree keeps the match at both corners. The ring
+skew is measured by flat timing in the own checks.
 
 Configuration clock
 ~~~~~~~~~~~~~~~~~~~
@@ -954,3 +964,37 @@ Placement results
 
 Both runs use ideal clocks, so their hold figures are for information. Hold
 is repaired after the clock tree.
+
+Final sizes and margins
+-----------------------
+
+The figures below come from the whole sign-off runs of this release build.
+The tile is the layout of tile-route-2 (tile-signoff-6). The cluster is
+given twice: cluster-route-4, signed off by cluster-signoff-5 on tile views
+whose clock paths were later found early by up to 36 ps, and
+cluster-route-5, the same flow on the corrected views (cluster-signoff-6,
+one clock slew miss).
+
+======================================  ===================  ===================  ===================
+figure                                  tile                 cluster-route-4      cluster-route-5
+======================================  ===================  ===================  ===================
+outline (um)                            90.936 x 45.36       194.928 x 393.930    194.928 x 393.930
+die area (um2)                          4,124.9              76,788               76,788
+placed cells                            18,689               16,351 of the top    15,975 of the top
+cell area (um2)                         2,692.5              2,283.8              2,253.0
+utilization                             67.3% (61.3% placed) 89.2% with the tiles 89.1% with the tiles
+channels between tiles                  -                    2.064 um             2.064 um
+clock insertion at SS                   214 ps mean          434.6 ps             423.0 ps
+clock skew at SS                        45.7 ps              118.9 ps             110.9 ps
+setup WNS at SS, func                   +14.1 ps             +3.98 ps             +15.5 ps
+setup WNS at TT and FF, func            +180.0, +264.8 ps    +155.8, +216.9 ps    not read
+hold WNS at FF, TT and SS               +5.4, +13.0, +16.4   +3.0, +10.0, +22.8   +2.0, +18.1, not read
+setup WNS at SS, scan_shift             +6,403 ps            +4,719 ps            not read
+IR drop                                 0.17%                1.07%                1.00%
+power on the workload at TT             2.00 mW              41.3 mW              41.5 mW
+ring skew by flat timing                -                    61.8 ps at SS        32.8 ps SS, 38.2 FF
+======================================  ===================  ===================  ===================
+
+The tile's clock figures are its tree's on the final layout (tile-signoff-1,
+same tree). The cluster's insertion and skew are sign-off's over the top's
+own registers.

@@ -184,3 +184,135 @@ clocks, so their hold figures are for information only.
      - 0
      - 2,252.6 beside the tiles
      - cluster-signoff-2.rst
+   * - tile-route-2
+     - 44c7cf6
+     - rxbf_tile
+     - GDS and routed views, ECO reading SDC after SPEF
+     - +13.1 (extracted, after the ECO)
+     - 0
+     - +5.5 (ECO)
+     - 0
+     - 0 router violations
+     - 2,692.5 (67.3%)
+     - tile-route-2.rst
+   * - tile-eco-trial-1
+     - 44c7cf6
+     - rxbf_tile
+     - ECO electrical repair with incremental routing, forced by a 310 ps limit
+     - +12.1
+     -
+     - +5.4
+     - 0
+     - 300 router violations
+     - 2,692.5
+     - tile-eco-trial-1.rst
+   * - cluster-dev-2
+     - 7472005 to 44c7cf6 (working tree)
+     - rxbf_cluster
+     - global route, trees from the placement, development views
+     - +8.4
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 68,357 with the tiles
+     - cluster-dev-2.rst
+   * - tile-signoff-4
+     - 7472005 bench, 44c7cf6 flow
+     - rxbf_tile
+     - whole sign-off, FAIL (gatesim at power-up)
+     - +14.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,692.5 (67.3%)
+     - tile-signoff-4.rst
+   * - tile-signoff-5
+     - 720dc5b bench, 44c7cf6 flow
+     - rxbf_tile
+     - whole sign-off, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,692.5 (67.3%)
+     - tile-signoff-4.rst
+   * - cluster-route-4
+     - 44c7cf6, ECO again at ca39920
+     - rxbf_cluster
+     - GDS on the final tile views
+     - +4.0 (extracted, after the first ECO)
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations
+     - 68,333 with the tiles
+     - cluster-route-4.rst
+   * - cluster-signoff-3
+     - 44c7cf6 and 9c2372a's tile trim
+     - rxbf_cluster
+     - whole sign-off stopped before DRC, FAIL (clocks: port skew)
+     - +3.98
+     - 0
+     - +3.02
+     - 0
+     - not reported
+     - 68,333 with the tiles
+     - cluster-signoff-3.rst
+   * - tile-signoff-6
+     - ca39920
+     - rxbf_tile
+     - whole sign-off, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,692.5 (67.3%)
+     - cluster-signoff-4.rst
+   * - cluster-signoff-4
+     - ca39920
+     - rxbf_cluster
+     - whole sign-off, FAIL (levels and record: the tile's run still open)
+     - +3.98
+     - 0
+     - +3.02
+     - 0
+     - 0
+     - 2,283.8 beside the tiles
+     - cluster-signoff-4.rst
+   * - cluster-signoff-5
+     - fc4f16e
+     - rxbf_cluster
+     - whole sign-off of cluster-route-4, SIGNOFF PASS (on tile views found early since)
+     - +3.98
+     - 0
+     - +3.02
+     - 0
+     - 0
+     - 2,283.8 beside the tiles
+     - cluster-signoff-5.rst
+   * - cluster-route-5
+     - 0131953
+     - rxbf_cluster
+     - GDS on corrected tile views
+     - +15.5 (extracted, after the ECO)
+     - 0
+     - +2.0
+     - 0
+     - 0 router violations
+     - 2,253.0 beside the tiles
+     - cluster-route-5.rst
+   * - cluster-signoff-6
+     - fc4f16e
+     - rxbf_cluster
+     - whole sign-off of cluster-route-5, FAIL (clocks: one pin's slew; record: wire)
+     - +15.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 2,253.0 beside the tiles
+     - cluster-signoff-5.rst

@@ -8,36 +8,46 @@ samples, each tile applies fine steering and apodization to its four
 channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
 four beams per frame, one beam every 16 cycles at full rate.
 
-![cluster after routing](runs/cluster-route-2.png)
+![cluster after routing](runs/cluster-route-5.png)
 
-The design is not signed off yet. Both levels are routed to GDS at full size
-and clock, and each has had a whole `signoff run`: the tile passes
-(SIGNOFF PASS, tile-signoff-3), and the cluster passes every check but
-`electrical`, where scan enable pins of two stops exceed the 320 ps slew
-limit by up to 7.7 ps at SS and 24.7 ps at FF (cluster-signoff-1). The project's own checks
-pass at both levels except the ring clock: tile pins and stop registers are
-up to 48 ps apart, and flat timing reads up to 88.5 ps of skew on the ring
-paths, against 30 ps. Every miss stands in `signoff/pending` with its
-figure.
+Both levels have a whole `signoff run` with SIGNOFF PASS on one build: the
+tile (tile-signoff-6) and the cluster on the layout of cluster-route-4
+(cluster-signoff-5), with their layouts from commits 44c7cf6 to ca39920 and
+the sign-off at fc4f16e. That is not yet the design signed off, for three
+reasons. The tile's timing views of that build were later found to state
+the tile's clock paths up to 36 ps early at SS (their stage read the SDC
+before extracting), and the cluster was balanced and signed off on them.
+Flat timing of that layout, the project's check across both levels, reads
+the ring skew at up to 61.8 ps against 30 ps and misses setup by 13.8 ps.
+And the flow on main, with the views corrected, gives cluster-route-5: its
+ring skew is down to 32.8 ps at SS and 38.2 ps at FF by flat timing, but its
+sign-off (cluster-signoff-6) misses the 60 ps clock slew limit at one clock
+pin at TT (71.3 ps), and flat hold misses by 2.5 ps at FF. Every miss
+stands in `signoff/pending` with its figure, and the hand-off views come
+from cluster-route-5.
 
 ## Targets
 
+Figures from cluster-signoff-5 and tile-signoff-6 (cluster-route-4) unless
+the row names cluster-route-5.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +14.1 ps, hold +5.4 ps; cluster setup +13.9 ps, hold +3.8 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-3 12e9858, cluster-signoff-1 f783b2d |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +14.1 ps, hold +5.4 ps; cluster setup +3.98 ps, hold +3.02 ps (sign-off, extracted, both modes, SS to FF); cluster-route-5 setup +15.5 ps, hold +2.0 ps (its ECO) | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e, cluster-route-5 0131953 |
 | throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | both sign-off runs |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,689 placed in the final tile | tile-synth-1, tile-signoff-3 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,589 logic cells; 16,205 placed in the final top | cluster-signoff-1 |
-| cells in all | about 415,000 | 265,829 logic cells; about 315,000 placed (16 x 18,689 + 16,205) | cluster-signoff-1 |
-| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | place-scan-1, tile-signoff-3 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation of both final netlists passes every chain | own checks, runs/cluster-signoff-1.rst |
-| channels between tiles | at most 8 um | 2.064 um | floorplan check, cluster-signoff-1 layout |
-| SLVT share | at most 35% at each level | tile 1.04%, top 1.34% | own checks on the final netlists |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | tile-route-1, cluster-route-2 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.15% (VDD) and 1.02% (VSS) on the planned bumps | tile-signoff-3, cluster-signoff-1 |
-| ring skew, stop register to tile port register | at most 30 ps | up to 88.5 ps at SS (flat timing): not met | own check, cluster-signoff-1 layout |
-| power | none set | 40.9 mW on the workload at TT, 32.0 mW of it in the tiles | cluster-signoff-1 |
-| sign-off | SIGNOFF PASS at both levels in one run | tile PASS; cluster FAIL on scan enable slews alone | tile-signoff-3, cluster-signoff-1 |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,689 placed in the final tile | tile-synth-1, tile-signoff-6 |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,351 placed | cluster-signoff-5 |
+| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,689 + 16,351) | cluster-signoff-5 |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-6, cluster-signoff-5 |
+| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | tile-route-2, tile-signoff-6 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists | own checks, cluster-route-4 |
+| channels between tiles | at most 8 um | 2.064 um | floorplan check |
+| SLVT share | at most 35% at each level | tile 1.04%, top 1.48% | own checks, cluster-route-4 |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | tile-route-2, cluster-route-4 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.07% on the planned bumps | tile-signoff-6, cluster-signoff-5 |
+| ring skew, stop register to tile port register | at most 30 ps | 61.8 ps at SS (cluster-route-4); 32.8 ps at SS and 38.2 ps at FF (cluster-route-5): not met | own check, flat timing |
+| power | none set | 41.3 mW on the workload at TT, 32.0 mW of it in the tiles | cluster-signoff-5 |
+| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on cluster-route-4, on tile views found wrong since; cluster-route-5 FAIL on one clock pin's slew | tile-signoff-6, cluster-signoff-5, cluster-signoff-6 |
 
 ## Test
 
@@ -45,39 +55,49 @@ figure.
 
 This is what CI runs (`.ci/run`). It checks the reference model and its
 cases, runs `signoff run --only lock,design,bench,mutants` on the tile and
-`--only lock,design,bench,coverage,mutants` on the cluster (whose
-bench covers the tile's RTL too), builds the tile and the cluster through
+`--only lock,design,bench,coverage,mutants` on the cluster (whose bench
+covers the tile's RTL too), builds the tile and the cluster through
 placement with scan, runs `signoff run --early` on the placed tile and on the
 cluster's synthesised netlist, simulates a shift through every chain of the
 placed tile, runs the four-state simulation, and holds both placed levels to
 the floorplan and scan targets with `scripts/check_floorplan.py`. The shift
 simulation, the four-state simulation and the floorplan check are each shown
-failing on a broken input. CI took 12 minutes 39 seconds on a clean clone of
-ec6501a with an empty HOME.
+failing on a broken input. The cluster's goals, which now include its
+outline, need a layout and are judged by the whole sign-off only. CI took
+10 minutes 53 seconds on a clean clone of 8a4e868 with an empty HOME.
 
 ## Release
 
-    make signoff
+    make -j2 signoff
 
-rebuilds both levels from a clean checkout: the tile to GDS with its timing
-ECO and its routed views, the tile's whole `signoff run`, then the cluster to
-GDS on those views and its whole `signoff run`, and last the project's own
-checks on the netlists and parasitics that sign-off wrote
-(`make own-checks OWN_FROM=signoff`). From the stage runs it should take about
-five hours on 15 cores, most of it the two detailed routes and the two
-DRC runs. It has not yet run in one piece: the figures in the targets table
-come from the stage runs named in each row. `make handoff` gathers the views
-for chip integration in `build/handoff/`: both GDS, LEF abstracts with the
-pin order, Liberty for SS, TT and FF, final netlists, SPEF and the SDC of
-each mode. It was run on the layouts of tile-signoff-3 and
-cluster-signoff-1.
+rebuilds both levels from a clean checkout: the tile to GDS with its ECO
+and its routed views, the tile's whole `signoff run`, the cluster to GDS on
+those views beside it, then the cluster's whole `signoff run` and last the
+project's own checks on the netlists and parasitics that sign-off wrote
+(`make own-checks OWN_FROM=signoff`). Pin the thread counts with
+`THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6`. From this session's stages it
+takes about three and a half hours on 15 cores: the tile to its views about
+an hour (detailed route 44 minutes), the cluster to its views about 1 hour
+20 minutes (detailed route 29 to 36 minutes), each sign-off 28 to 35 minutes,
+the own checks about 30 minutes. It has not yet run in one piece from an
+empty build: this session's release build ran it in three invocations on one
+build folder (runs/cluster-signoff-4.rst), and cluster-route-5 was built
+beside it with the corrected tile views (runs/cluster-route-5.rst).
+
+    make handoff
+
+gathers the views for chip integration in `build/handoff/`: both GDS, LEF
+abstracts, the pin order (`flow/pin_order.py`), Liberty for SS, TT and FF,
+final netlists, the ECO's SPEF and the SDC of each mode, and reads every
+view back in fresh KLayout and OpenSTA sessions
+(`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
 
 Other targets:
 
 | command | result |
 |---|---|
 | `make tile-place`, `make cluster-place` | each level through placement with scan, a database per stage under `build/` |
-| `make tile-gds`, `make cluster-gds` | each level to GDS, through clock tree, global and detailed route, fill and the timing ECO |
+| `make tile-gds`, `make cluster-gds` | each level to GDS, through clock tree, global and detailed route, fill and the ECO |
 | `make tile-views-final`, `make cluster-views-final` | abstract and Liberty of each routed level, one corner a session |
 | `make own-checks` | the project's own checks on the final layouts (`OWN_FROM=signoff` takes sign-off's netlists) |
 | `make tile-scan-sim`, `make cluster-scan-sim` | shift simulation through every chain of a placed level |
@@ -92,7 +112,10 @@ The RTL is frozen at commit f8e6da4. The last change before the freeze made
 the assertions wait for the reset pipeline, after gate-level simulation from
 random starts fired them at the first edges (runs/tile-signoff-1.rst). From
 the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it. Coverage is part of CI from the
+failing test, and is recorded with it. One change came since: the beam port
+closes from reset stage 1 instead of the pin (commit 7472005, design review
+case RD-1), because the pin's path to `beam_valid` across the die failed
+setup by 31.9 ps in cluster-signoff-2. Coverage is part of CI from the
 freeze (lines and branches at least 90%; both are at 100%, with no
 exclusion).
 
@@ -121,42 +144,41 @@ installed.
 
 ## Open
 
-- The cluster's scan enable slews (`signoff/pending`). cluster-route-3
-  split every scan enable net into groups of 24 flops before global routing
-  and cleared them, but its sign-off (cluster-signoff-2) missed setup by
-  31.9 ps on `rst_n` to `beam_valid`, the clock slew limit at a beam output
-  register (83 ps against 60) and the slew limit at two buffers in the
-  spine. The committed flow is the one of cluster-route-2, whose layout
-  fails the scan enable slews alone.
-- The ring clock (`signoff/pending`). The stops' registers spread over up to
-  50 ps and each tile is balanced to the middle of its view's clock path, so
-  the tile port registers and the stop registers on a ring path are up to
-  88.5 ps apart at SS. This needs a register tree of the stops with less
-  spread and a balance against the tile's port registers.
-- The release command `make signoff` has not run in one piece. The figures
-  come from stage runs, and the cluster's placement and clock tree were built
-  on the tile's views from before the tile's timing ECO, which changed them
-  by at most 2 ps (runs/tile-signoff-3.rst). A clean run rebuilds the cluster
-  on the final views.
-- The timing ECO reads the SDC before the parasitics, so its port budgets
-  count from a mean clock arrival taken without them. On cluster-route-2 it
-  read hold at the inputs as -13.4 ps, against -0.2 ps with the order
-  corrected, and on cluster-route-3 it read a setup path from `rst_n` as
-  +0.1 ps where sign-off found -31.9 ps (runs/cluster-route-2.rst,
-  runs/cluster-signoff-2.rst). The order is to change with the next change
-  to the tile, whose signed-off layout came from the script as it stands.
-- The cluster's Liberty views carry the SDC's input driving cell; the tile's
-  do not (doc/integration.rst).
+- Ring skew (`signoff/pending`). Three attempts: the tile branch balanced to
+  the middle of the view's clock path (cluster-route-2, 88.5 ps at SS), stop
+  trees with the tiles balanced to their ring port registers
+  (cluster-route-4, 61.8 ps), and the same on corrected tile views
+  (cluster-route-5, 32.8 ps at SS and 38.2 ps at FF, 2 and 4 tiles over).
+  What is left is a difference of some 13 ps at SS between the flow's
+  balance, which times the tile by its Liberty view, and flat timing, which
+  sees the tile's clock pin loaded by its real wire and driven with a real
+  slew; the `ring_inject` register also sits 23 ps after the other ring
+  port registers inside the tile. Balancing on flat arrivals, or a tile
+  tree that brings its ring port registers together, is the next step.
+- The clock slew of one pin of cluster-route-5 (`signoff/pending`): 71.3 ps
+  at TT against 60 ps at `u_beam_output.spine2_word[62]`, on a leaf net of
+  the stock register tree whose wire sets it (an SLVT driver gives
+  70.5 ps). It needs a buffer on that leaf, before or after routing.
+- Flat hold of cluster-route-5 misses by 2.5 ps at FF on five paths from a
+  tile's `ring_out` registers to its stop (`signoff/pending`). Sign-off,
+  which times the tiles by their views, reads hold +2.0 ps.
+- Flat setup of cluster-route-4 misses by 13.8 ps at SS on `beam_ready`:
+  flat timing measures the SDC's mean clock arrival over the tiles'
+  registers too, which that layout clocked late. cluster-route-5 passes
+  (+14.7 ps).
+- The clock tree check cannot read sign-off's parasitics of this build
+  (`STA-1650`, nets whose names hold a `/` are not found), so the own
+  checks take the flow's extraction for it (`OWN_FROM=final`).
+- `make signoff` has not run in one piece from an empty build.
+- The ECO's electrical repair reroutes the whole level in this OpenROAD and
+  left 300 router violations in a trial (runs/tile-eco-trial-1.rst). It
+  found nothing to repair at either level in this session's runs.
+- The cluster's LEF has its supply pins on M9 only; the M8 straps lie under
+  the obstruction. The SDCs source the sign-off command's `sdc.tcl` for
+  their port budgets (doc/integration.rst).
 - The tile's final utilization is 67.3%: the specification's 62% is met at
   placement (61.3%), and the clock tree and hold buffers add the rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
   cluster holds about 315,000 placed cells rather than 415,000.
-- Every mutant drawn in this pass's sign-off runs was caught (100% at both
-  levels). In an earlier draw one mutant of the cluster survived with the
-  bar met: the hold path of the register port's held write data
-  (`rtl/cluster_reg_core.sv`). The held value is reloaded on the edge before
-  every access that reads it, so no input sequence can expose it. In the
-  tile's draw a lost reset on the stage-2 start register is proved
-  equivalent when the machine is quiet and can time out under load.
-- The tile and cluster back ends still repeat each other in the fill, final
-  report and tree reporting steps (`duplicates`).
+- The tree and route stages of the two levels still repeat their repair
+  steps (`duplicates`): folding them needs the tile's tree and route again.
