@@ -316,3 +316,14 @@ clocks, so their hold figures are for information only.
      - 0
      - 2,253.0 beside the tiles
      - cluster-signoff-5.rst
+   * - own-checks-3
+     - fc4f16e
+     - both
+     - own checks on cluster-route-4 and -5, hand-off read-back of cluster-route-5
+     - flat +14.7 (route-5), -13.8 (route-4)
+     -
+     - flat -2.5 at FF (route-5)
+     -
+     -
+     -
+     - own-checks-3.rst
