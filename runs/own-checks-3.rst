@@ -13,7 +13,7 @@ SLVT share, tile and top               1.04%, 1.48% PASS       1.04%, 1.44% PASS
 four-state simulation                  PASS                    PASS
 floorplan, tile and cluster            PASS                    PASS
 scan shift, tile                       PASS (826 cycles)       PASS
-scan shift, cluster                    not finished (1)        not finished (1)
+scan shift, cluster                    PASS (6,047 cycles)     PASS (6,047 cycles)
 flat setup at SS, TT, FF (func)        -13.8, +121.7, +191.6   +14.7, +145.6, +211.4
 flat hold at SS, TT, FF (func)         +19.3, +2.0, -13.8      +19.4, +13.0, -2.5
 ring skew at SS, TT, FF                61.8, 55.0, 50.7        32.8, 32.6, 38.2
@@ -22,8 +22,8 @@ clock tree, flow's extraction          tile PASS; tile pins    PASS: tile pins 1
                                        up to 47.9 ps (FAIL)    14.6, 17.0 ps
 =====================================  ======================  ======================
 
-(1) The cluster's shift simulation takes some 25 minutes a layout and had
-not ended when this record was committed.
+The cluster's shift simulation ran 9 chains of 6,047 cycles through both
+levels' final netlists with 0 mismatches on each layout, in 23 minutes.
 
 The clock tree check reads each level's SPEF into the database that
 sign-off wrote, and fails when a net is not found::

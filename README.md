@@ -40,7 +40,7 @@ the row names cluster-route-5.
 | cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,689 + 16,351) | cluster-signoff-5 |
 | outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-6, cluster-signoff-5 |
 | tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | tile-route-2, tile-signoff-6 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of the final tile passes; the cluster's had not ended at this commit | own-checks-3 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes (cluster 6,047 cycles, 0 mismatches) on both layouts | own-checks-3 |
 | channels between tiles | at most 8 um | 2.064 um | floorplan check |
 | SLVT share | at most 35% at each level | tile 1.04%, top 1.48% (cluster-route-4), 1.44% (cluster-route-5) | own-checks-3 |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | tile-route-2, cluster-route-4 |
