@@ -103,3 +103,6 @@ repair now works 25% below the slew limit and 20% below the capacitance
 limit. A detailed route of this development layout was started and stopped
 after 20 minutes to give the release run the machine, so these figures are
 not checked on extracted parasitics here.
+
+The development runs stopped at global route; the placement they started
+from is pictured in ``cluster-dev-2.png``.

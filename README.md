@@ -34,20 +34,20 @@ the row names cluster-route-5.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +14.1 ps, hold +5.4 ps; cluster setup +3.98 ps, hold +3.02 ps (sign-off, extracted, both modes, SS to FF); cluster-route-5 setup +15.5 ps, hold +2.0 ps (its ECO) | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e, cluster-route-5 0131953 |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | both sign-off runs |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,689 placed in the final tile | tile-synth-1, tile-signoff-6 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,351 placed | cluster-signoff-5 |
-| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,689 + 16,351) | cluster-signoff-5 |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-6, cluster-signoff-5 |
-| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | tile-route-2, tile-signoff-6 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes (cluster 6,047 cycles, 0 mismatches) on both layouts | own-checks-3 |
-| channels between tiles | at most 8 um | 2.064 um | floorplan check |
-| SLVT share | at most 35% at each level | tile 1.04%, top 1.48% (cluster-route-4), 1.44% (cluster-route-5) | own-checks-3 |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | tile-route-2, cluster-route-4 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.07% on the planned bumps | tile-signoff-6, cluster-signoff-5 |
-| ring skew, stop register to tile port register | at most 30 ps | 61.8 ps at SS (cluster-route-4); 32.8 ps at SS and 38.2 ps at FF (cluster-route-5): not met | own check, flat timing |
-| power | none set | 41.3 mW on the workload at TT, 32.0 mW of it in the tiles | cluster-signoff-5 |
-| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on cluster-route-4, on tile views found wrong since; cluster-route-5 FAIL on one clock pin's slew | tile-signoff-6, cluster-signoff-5, cluster-signoff-6 |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,689 placed in the final tile | tile-synth-1 5ef27d9, tile-signoff-6 ca39920 |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,351 placed | cluster-signoff-5 fc4f16e |
+| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,689 + 16,351) | cluster-signoff-5 fc4f16e |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e |
+| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | tile-route-2 44c7cf6, tile-signoff-6 ca39920 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes (cluster 6,047 cycles, 0 mismatches) on both layouts | own-checks-3 fc4f16e |
+| channels between tiles | at most 8 um | 2.064 um | floorplan check, own-checks-3 fc4f16e |
+| SLVT share | at most 35% at each level | tile 1.04%, top 1.48% (cluster-route-4), 1.44% (cluster-route-5) | own-checks-3 fc4f16e |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | tile-route-2 44c7cf6, cluster-route-4 44c7cf6 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.07% on the planned bumps | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e |
+| ring skew, stop register to tile port register | at most 30 ps | 61.8 ps at SS (cluster-route-4); 32.8 ps at SS and 38.2 ps at FF (cluster-route-5): not met | own-checks-3 fc4f16e (flat timing of cluster-route-4 ca39920 and cluster-route-5 0131953) |
+| power | none set | 41.3 mW on the workload at TT, 32.0 mW of it in the tiles | cluster-signoff-5 fc4f16e |
+| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on cluster-route-4, on tile views found wrong since; cluster-route-5 FAIL on one clock pin's slew | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e, cluster-signoff-6 fc4f16e |
 
 ## Test
 
