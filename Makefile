@@ -4,6 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record for a release run whose figures move: sign-off then writes them
+# to runs/signoff.csv in place of comparing them
+SIGNOFF_RECORD ?=
 
 include flow/flow.mk
 include flow/cluster.mk
@@ -58,10 +61,10 @@ check: check-cluster-function check-tile-function check-flow
 # and which empties its folder when it starts.
 .PHONY: signoff-tile signoff-cluster
 signoff-tile: tile-gds tile-views-final
-	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_tile
+	$(SIGNOFF) run signoff/rxbf_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rxbf_tile
 
 signoff-cluster: signoff-tile cluster-gds cluster-views-final
-	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxbf_cluster
+	$(SIGNOFF) run signoff/rxbf_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rxbf_cluster
 
 signoff: signoff-tile signoff-cluster
 	$(MAKE) -k own-checks OWN_FROM=signoff

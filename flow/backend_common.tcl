@@ -104,3 +104,20 @@ proc read_extracted {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# One delay buffer adds about 25 ps at SS, too coarse for the ring, so it
+# takes whichever threshold flavour leaves the smallest error, as the
+# script given measures it. The swap keeps every wire.
+proc pick_flavor {buffer error_script parasitics} {
+  set best ""
+  foreach flavor {L R SL} {
+    replace_cell $buffer BUFx4_ASAP7_75t_$flavor
+    set error [uplevel #0 $error_script]
+    if {$best eq "" || $error < $best_error} {
+      set best $flavor
+      set best_error $error
+    }
+  }
+  replace_cell $buffer BUFx4_ASAP7_75t_$best
+  estimate_parasitics $parasitics
+}

@@ -43,6 +43,72 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 report_cts -out_file $reports/cts.rpt
 detailed_placement
 
+# Registers left on a branch of the tree
+# The tree builder can leave a register on a branch net that otherwise
+# feeds leaf buffers. On cluster-route-5 one beam output register hung
+# 63 um from the BUFx12f of such a branch, and its clock pin slewed 71.3 ps
+# at TT against the limit of 60. A register more than 30 um from the driver
+# of its branch moves to the leaf net of the same tree whose buffer stands
+# nearest to it.
+proc location_um {inst} {
+  global dbu
+  return [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+}
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+    dict lappend leaf_drivers $root $inst
+  }
+}
+set stray_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+__leaf_(.+)$} [$net getName] -> root]} {
+    continue
+  }
+  if {![dict exists $leaf_drivers $root]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set feeds_leaves 0
+  foreach iterm [$net getITerms] {
+    if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      set feeds_leaves 1
+    }
+  }
+  if {!$feeds_leaves} {
+    continue
+  }
+  lassign [location_um [$driver getInst]] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [location_um $inst] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 30.0} {
+      continue
+    }
+    set nearest ""
+    foreach leaf [dict get $leaf_drivers $root] {
+      lassign [location_um $leaf] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "clock of %s moved from branch %s to leaf %s, %.1f um away" [$inst getName] [$net getName] \
+      [$nearest getName] $nearest_distance]
+    incr stray_moves
+  }
+}
+puts "registers moved off tree branches: $stray_moves"
+
 # A small tree for each stop
 # The tree builder spread the registers of one stop over up to 50 ps, which
 # came straight into the ring skew, and it refuses a clock net that already

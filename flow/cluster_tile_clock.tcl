@@ -171,23 +171,6 @@ proc delay_in_front {front name} {
   return [get_full_name $buffer]
 }
 
-# One delay buffer adds about 25 ps at SS, too coarse for the ring, so it
-# takes whichever threshold flavour leaves the smallest error, as the
-# script given measures it. The swap keeps every wire.
-proc pick_flavor {buffer error_script parasitics} {
-  set best ""
-  foreach flavor {L R SL} {
-    replace_cell $buffer BUFx4_ASAP7_75t_$flavor
-    set error [uplevel #0 $error_script]
-    if {$best eq "" || $error < $best_error} {
-      set best $flavor
-      set best_error $error
-    }
-  }
-  replace_cell $buffer BUFx4_ASAP7_75t_$best
-  estimate_parasitics $parasitics
-}
-
 proc stop_error {index target} {
   return [expr {abs($target - [mean_arrival [stop_clock_pins $index] arrival_max_rise])}]
 }

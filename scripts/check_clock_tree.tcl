@@ -1,6 +1,7 @@
 # Clock insertion delay and skew of one level, one corner a session
 #   openroad -no_init -exit scripts/check_clock_tree.tcl
-#   (CLOCK_LEVEL tile or cluster, CLOCK_DB, CLOCK_CORNER, CLOCK_SPEF or none, CLOCK_TILE_VIEW at the cluster)
+#   (CLOCK_LEVEL tile or cluster, CLOCK_DB, CLOCK_CORNER, CLOCK_SPEF or none, CLOCK_TILE_VIEW at the cluster,
+#    CLOCK_NETLIST to read the level's netlist in place of the database)
 
 set ring_skew_limit_ps 30.0
 foreach name {CLOCK_LEVEL CLOCK_DB CLOCK_CORNER PLATFORM_DIR} {
@@ -52,7 +53,28 @@ if {$level eq "cluster"} {
   }
   read_liberty $view
 }
-read_db $database
+# Netlist or database
+# Sign-off's parasitics name the nets behind the kept modules' clock gates
+# with a slash, which the database's escaped names do not match (STA-1650),
+# so with extracted parasitics the check reads the netlist that sign-off
+# wrote beside them.
+set netlist [expr {[info exists ::env(CLOCK_NETLIST)] ? $::env(CLOCK_NETLIST) : ""}]
+if {$netlist ne ""} {
+  if {![file isfile $netlist]} {
+    fail_now "no file $netlist"
+  }
+  # The tile's abstract, from the folder of its timing view, gives the
+  # database its master.
+  if {$level eq "cluster" && [catch {read_lef [file dirname $view]/rxbf_tile.lef} message]} {
+    fail_now "cannot read the tile's abstract beside $view: $message"
+  }
+  if {[catch {read_verilog $netlist; link_design $design} message]} {
+    fail_now "cannot link $design from $netlist: $message"
+  }
+  puts "netlist $netlist"
+} else {
+  read_db $database
+}
 if {[[ord::get_db_block] getName] ne $design} {
   fail_now "$database holds [[ord::get_db_block] getName], not $design"
 }

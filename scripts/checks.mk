@@ -98,6 +98,7 @@ clock-tree-tile clock-tree-cluster: clock-tree-%:
 	  env CLOCK_LEVEL=$* CLOCK_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	    CLOCK_DB=$(if $(findstring tile,$*),$(OWN_TILE_DB),$(OWN_CLUSTER_DB)) \
 	    $${spef:+CLOCK_SPEF=$${spef//CORNER/$$corner}} CLOCK_TILE_VIEW=$${view//CORNER/$$corner} \
+	    $(if $(OWN_ESTIMATED),,CLOCK_NETLIST=$(if $(findstring tile,$*),$(OWN_TILE_NETLIST),$(OWN_CLUSTER_NETLIST))) \
 	    $(OWN_OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  $(OWN_RESULTS) $$log; \
 	done; \
