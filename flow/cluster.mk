@@ -70,8 +70,11 @@ $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/2_floorplan.inputs
 	  $(CLUSTER_PYTHON) flow/cluster_floorplan.py > $(CLUSTER_LOGS)/2_floorplan.log 2>&1
 
 # 3. Power grid, the shared rails and straps with the cluster's upper mesh
+# The supply pins are the M8 and M9 straps, so that the SoC's grid may join
+# the cluster on either layer.
+CLUSTER_PDN_PIN_LAYERS = M8 M9
 $(CLUSTER_DIR)/3_pdn.odb: $(CLUSTER_DIR)/3_pdn.inputs
-	$(CLUSTER_ENV) CORNERS=SS PDN_PIN_LAYERS=M9 PDN_UPPER_TCL=flow/cluster_pdn.tcl \
+	$(CLUSTER_ENV) CORNERS=SS PDN_PIN_LAYERS="$(CLUSTER_PDN_PIN_LAYERS)" PDN_UPPER_TCL=flow/cluster_pdn.tcl \
 	  $(CLUSTER_RUN) -log $(CLUSTER_LOGS)/3_pdn.log flow/pdn.tcl
 
 # 4. Placement with full scan, repaired at SS, and its picture
