@@ -131,7 +131,9 @@ $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef: $(CLUSTER_DIR)/views_final.inputs
 
 # Everything that chip integration takes, in one folder
 # The parasitics are the ECO's, which match the netlists after the ECO. The
-# pin order comes from the final cluster layout, and every view is then read
+# SDCs are the timer's rendering of each mode on the final netlist, with the
+# port budgets resolved to a register clock pin. The pin order comes from the
+# final cluster layout, and every view is then read
 # back in fresh KLayout and OpenSTA sessions, whose reports stay beside them.
 HANDOFF_DIR = build/handoff
 HANDOFF_TEST_DIR = build/handoff_test
@@ -143,12 +145,18 @@ handoff: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_DIR)/6_final.gds $(CL
 	cp $(CLUSTER_DIR)/6_eco.v $(HANDOFF_DIR)/rxbf_cluster.v
 	cp $(CLUSTER_DIR)/6_eco.spef $(HANDOFF_DIR)/rxbf_cluster.spef
 	cp $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_VIEWS_FINAL)/rxbf_cluster_*.lib $(HANDOFF_DIR)/
-	cp constraints/rxbf_cluster.func.sdc constraints/rxbf_cluster.scan_shift.sdc $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/6_final.gds $(HANDOFF_DIR)/rxbf_tile.gds
 	cp $(TILE_DIR)/6_eco.v $(HANDOFF_DIR)/rxbf_tile.v
 	cp $(TILE_DIR)/6_eco.spef $(HANDOFF_DIR)/rxbf_tile.spef
 	cp $(TILE_VIEWS_FINAL)/rxbf_tile.lef $(TILE_VIEWS_FINAL)/rxbf_tile_*.lib $(HANDOFF_DIR)/
-	cp constraints/rxbf_tile.func.sdc constraints/rxbf_tile.scan_shift.sdc $(HANDOFF_DIR)/
+	for level in rxbf_tile rxbf_cluster; do \
+	  for mode in func scan_shift; do \
+	    env HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level.v \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/$$level.spef HANDOFF_OUT=$(HANDOFF_DIR)/$$level.$$mode.sdc \
+	      $$([ $$level = rxbf_cluster ] && echo HANDOFF_BLOCK_LIBERTY=$(HANDOFF_DIR)/rxbf_tile_SS.lib) \
+	      PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_splash -exit scripts/handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
 	$(CLUSTER_PYTHON) flow/pin_order.py $(CLUSTER_DIR)/6_eco.odb $(HANDOFF_DIR)/rxbf_cluster_pins.csv
 	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/handoff_readback.py $(HANDOFF_DIR) rxbf_tile \
 	  $(HANDOFF_DIR)/readback/rxbf_tile.txt
