@@ -31,9 +31,9 @@ them in ``build/handoff/``.
      - ``rxbf_cluster.gds`` with the tiles' layout in it, and
        ``rxbf_tile.gds``, both streamed by KLayout from the final DEF
    * - LEF abstract
-     - outline, signal pins in the order below, supply pins on M9 (tile:
-       M6), obstructions over every routed layer (cluster M1 to M9). The M8
-       straps of the mesh are covered by the obstruction and have no pin.
+     - outline, signal pins in the order below, supply pins on the M8 and
+       M9 straps of the mesh (tile: its M6 straps), obstructions over every
+       routed layer (cluster M1 to M9)
    * - pin order
      - ``rxbf_cluster_pins.csv``, every pin by edge and in order along it,
        with layer, offset and width in um, generated from the final
@@ -51,10 +51,16 @@ them in ``build/handoff/``.
        netlists. The kit has one set of extraction rules, so one file serves
        every corner.
    * - SDC
-     - functional and scan shift modes of each level. They source the
-       installed sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so
-       the SoC must provide that procedure or replace the port budgets by
-       fixed delays.
+     - functional and scan shift modes of each level, written by the
+       timer (``scripts/handoff_sdc.tcl``) from the project's SDC on the
+       final netlist and parasitics at SS. The project's SDC counts each
+       port budget from the register whose clock arrival lies nearest the
+       mean, found on the layout by the sign-off command's ``sdc.tcl``. The
+       written file names that register's clock pin in each
+       ``-reference_pin`` and sources nothing. The pin is the one nearest
+       the mean at SS, so at TT and FF the budgets count from an arrival
+       a few picoseconds off the mean; the read-back gives the slacks at
+       each corner.
    * - read-back
      - ``readback/rxbf_tile.txt`` and ``readback/rxbf_cluster.txt``: each
        view read again in fresh KLayout and OpenSTA sessions by
@@ -258,11 +264,11 @@ Supply
 ------
 
 The cluster has one supply net, ``VDD``, and one ground net, ``VSS``. Its
-supply pins are 19 straps of each net on M9, 1.6 um wide and running the
-full height of the die. ``VDD`` straps are centred at x = 5 + 10n um and
-``VSS`` straps at x = 10 + 10n um (n = 0 to 18). Under them, M8 straps of the
-same width run east to west, ``VDD`` at y = 5 + 10n um and ``VSS`` at
-y = 10 + 10n um.
+supply pins are the straps of its mesh on M9 and M8, 1.6 um wide. On M9, 19
+straps of each net run the full height of the die, ``VDD`` centred at
+x = 5 + 10n um and ``VSS`` at x = 10 + 10n um (n = 0 to 18). Under them, the
+M8 straps run east to west, ``VDD`` at y = 5 + 10n um and ``VSS`` at
+y = 10 + 10n um, so the SoC's grid may join the cluster on either layer.
 
 The IR analysis of the cluster feeds it from the SoC bumps, one of each
 rail on a staggered 50 um grid. The feed points are ``VDD`` at (25 + 50i, 25 + 50j) um

@@ -11,18 +11,8 @@ foreach name {READBACK_LEVEL READBACK_CORNER READBACK_NETLIST READBACK_SPEF READ
 set level $::env(READBACK_LEVEL)
 set corner $::env(READBACK_CORNER)
 
-# Output of one command, as text
-proc captured {script} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $script} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    puts "readback error [string map {"\n" " "} $message]"
-    puts $text
-    exit 1
-  }
-  return $text
-}
+source scripts/sta_common.tcl
+set failure_prefix "readback error"
 
 proc warnings {text} {
   foreach line [split $text "\n"] {
@@ -36,16 +26,8 @@ proc warnings {text} {
 # Its warnings are the kit's known noise and are not passed on.
 suppress_msg 1212
 suppress_msg 1111
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set lib_release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach flavor {LVT RVT SLVT} {
-  dict for {group release} $lib_release {
-    set path $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${release}.lib
-    if {![file exists $path]} {
-      append path .gz
-    }
-    captured {read_liberty $path}
-  }
+foreach path [kit_liberty_files $::env(PLATFORM_DIR) $corner] {
+  captured {read_liberty $path}
 }
 
 # Views of the hardened blocks inside the level

@@ -20,19 +20,8 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner SS
 
-proc captured {script} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $script} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    puts "handoff sdc: FAIL, [string map {"\n" " "} $message]"
-    puts $text
-    exit 1
-  }
-  return $text
-}
-
-source scripts/kit_liberty.tcl
+source scripts/sta_common.tcl
+set failure_prefix "handoff sdc: FAIL,"
 suppress_msg 1212
 suppress_msg 1111
 foreach path [kit_liberty_files $::env(PLATFORM_DIR) $corner] {
@@ -45,9 +34,12 @@ set linked [captured {
   read_verilog $::env(HANDOFF_NETLIST)
   link_design $level
 }]
-if {[regexp {module (\S+) not found} $linked -> cell] && ![regexp {^(FILLER|FILLERxp5|DECAPx\w*|TAPCELL\w*)_ASAP7_75t_} $cell]} {
-  puts "handoff sdc: FAIL, no Liberty or netlist for $cell"
-  exit 1
+# Fill, decap and tap cells have no Liberty and stay black boxes.
+foreach {line cell} [regexp -all -inline {module (\S+) not found} $linked] {
+  if {![regexp {^(FILLER|FILLERxp5|DECAPx\w*|TAPCELL\w*)_ASAP7_75t_} $cell]} {
+    puts "handoff sdc: FAIL, no Liberty or netlist for $cell"
+    exit 1
+  }
 }
 captured {read_spef $::env(HANDOFF_SPEF)}
 
