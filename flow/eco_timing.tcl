@@ -1,7 +1,8 @@
 # Electrical repair and timing ECO on a routed and filled database
 #
-# Slew, capacitance and fanout misses are repaired first, so that the
-# threshold swaps work on the final wires. Every ASAP7 cell has the same
+# Slew, capacitance and fanout misses are repaired first, with delay
+# buffers for hold misses beside them, so that the threshold swaps work on
+# the final wires. Every ASAP7 cell has the same
 # layout in its three threshold flavours but the implant, so a swap needs no
 # new routing and leaves the extraction valid. Hold misses at FF take a
 # slower flavour on their data path or at the launching register, where
@@ -118,6 +119,10 @@ proc eco_round {side target step scene other_side} {
   return [list [llength $paths] [dict size $changed]]
 }
 
+proc hold_wns_ff {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+}
+
 proc report_state {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
@@ -184,7 +189,8 @@ set margin $::env(ECO_ELECTRICAL_MARGIN)
 set misses [check_electrical $reports/eco_electrical_before.rpt]
 set pass 0
 set extracted 0
-while {[tcl::mathop::+ {*}$misses] > 0 && $pass < 3} {
+set hold_buffers 0
+while {([tcl::mathop::+ {*}$misses] > 0 || ($pass == 0 && [hold_wns_ff] < 0.0)) && $pass < 3} {
   incr pass
   set places [cell_places $block]
   set pins [net_pins $block]
@@ -192,6 +198,28 @@ while {[tcl::mathop::+ {*}$misses] > 0 && $pass < 3} {
   # Repair with the global router listening
   global_route -start_incremental
   repair_design -slew_margin $margin -cap_margin $margin
+
+  # Hold buffers in the first pass
+  # A hold miss that the swaps cannot reach gets delay buffers, routed with
+  # the electrical repair in one incremental route. On cluster-route-6 the
+  # extracted layout read hold at -25.4 ps at FF, where global route had
+  # +15.0 ps: the clock wires to the output FIFO's entry gates came out
+  # some 40 ps slower than their estimate, and the data path from the beam
+  # output registers had no cell left to slow by a swap. The repair works
+  # in the functional mode, with the freed ports held again, to the ECO's
+  # hold target.
+  if {$pass == 1 && [hold_wns_ff] < 0.0} {
+    foreach name $::env(ECO_FREE_PORTS) {
+      set_case_analysis 0 [get_ports $name]
+    }
+    set before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_target
+    set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+    puts "electrical pass $pass: $hold_buffers hold buffers"
+    foreach name $::env(ECO_FREE_PORTS) {
+      unset_case_analysis [get_ports $name]
+    }
+  }
   if {[cell_places $block] eq $places} {
     global_route -end_incremental
     puts "electrical pass $pass: the repair changed nothing"
