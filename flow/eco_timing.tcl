@@ -278,8 +278,7 @@ while {([tcl::mathop::+ {*}$misses] > 0 || ($pass == 0 && [hold_wns_ff] < 0.0)) 
   # the end without the min-area patches of the nets that kept their wires,
   # so a layout that took this path needs the sign-off DRC again.
   # It can also stop on a pin without an access point (DRT-1231) on a net
-  # that kept its wires. That net loses its wires too and the route runs
-  # again.
+  # that kept its wires.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/eco_route_drc_$pass.rpt -verbose 1} message]
@@ -299,8 +298,21 @@ while {([tcl::mathop::+ {*}$misses] > 0 || ($pass == 0 && [hold_wns_ff] < 0.0)) 
         lappend stranded [$term getNet]
       }
     }
-    if {$attempt == 3 || ![llength $stranded]} {
+    if {$attempt == 2 || ![llength $stranded]} {
       error $message
+    }
+    # Every signal net then loses its wires, and the router starts again
+    # from the guides. On the cluster of the release run at 06af499 the
+    # incremental route stopped so about 16 minutes in, twice on
+    # u_row_3/wr_data[15] and u_beam_output.spine2_word[9] and once more on
+    # another pin after their nets had lost their wires.
+    if {$attempt == 1} {
+      set stranded {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          lappend stranded $net
+        }
+      }
     }
     foreach net $stranded {
       odb::dbWire_destroy [$net getWire]
