@@ -50,7 +50,7 @@ $(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/backend_common.tcl flow/layout_
   $(TILE_DIR)/5_2_route.odb
 $(TILE_DIR)/6_eco.inputs: STAGE_SETTINGS = $(TILE_ECO_HOLD_TARGET) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_GUARD) \
   $(TILE_ECO_ELECTRICAL_MARGIN) $(TILE_ECO_FREE_PORTS) $(TILE_ROUTE_LAYERS)
-$(TILE_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef
+$(TILE_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/eco_route.tcl flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef
 $(TILE_DIR)/6_gds.inputs: flow/stream_gds.py $(TILE_DIR)/6_eco.def
 $(TILE_DIR)/views_final.inputs: flow/views.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/6_eco.odb
 

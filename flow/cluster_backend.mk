@@ -67,7 +67,7 @@ $(CLUSTER_DIR)/6_final.inputs: flow/finish.tcl flow/cluster_tile_clock.tcl flow/
   flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb
 $(CLUSTER_DIR)/6_eco.inputs: STAGE_SETTINGS = $(CLUSTER_ECO_HOLD_TARGET) $(CLUSTER_ECO_SETUP_TARGET) $(CLUSTER_ECO_GUARD) \
   $(CLUSTER_ECO_ELECTRICAL_MARGIN) $(CLUSTER_CASE_PORTS) $(CLUSTER_ROUTE_LAYERS) $(CLUSTER_TILE_VIEWS)
-$(CLUSTER_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/cluster_clock_trim.tcl flow/cluster_tile_clock.tcl \
+$(CLUSTER_DIR)/6_eco.inputs: flow/eco_timing.tcl flow/eco_route.tcl flow/cluster_clock_trim.tcl flow/cluster_tile_clock.tcl \
   flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) \
   $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.spef
 $(CLUSTER_DIR)/6_gds.inputs: flow/stream_gds.py $(CLUSTER_DIR)/6_eco.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS)

@@ -395,3 +395,10 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -format end > $repo
 check_electrical $reports/eco_electrical.rpt
 
 write_layout 6_eco
+
+# A layout that this session routed is routed again in a session of its
+# own, which writes it before extracting it (flow/eco_route.tcl)
+if {$extracted} {
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $out/logs/6_eco_route.log flow/eco_route.tcl >@ stdout 2>@ stderr
+}

@@ -1,0 +1,126 @@
+release-1: make signoff from an empty build at 06af499
+=======================================================
+
+The release run, on a clean clone of main at 06af499 with an empty
+``build/``::
+
+   make -j2 signoff THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record
+
+It started at 12:53 UTC. The tile went to GDS, views and a whole sign-off
+with SIGNOFF PASS. The cluster went to its filled layout, whose extraction
+read hold at -25.4 ps at FF, more than threshold swaps can mend, and the run
+was stopped at 15:50 during the cluster's ECO. The ECO gained delay buffers
+for hold and a fallback for the router's DRT-1231 (commits 4183331 and
+2c366bb), and it ran again on this run's filled cluster at 2c366bb, followed
+by the cluster's GDS, views, whole sign-off and the own checks, each with
+the command that make gives it (section "The cluster's ECO at 2c366bb"). A
+second run from an empty build at 4183331 started at 15:16 and was stopped
+at 15:54 in the tile's detailed route, to leave the cores to that ECO.
+
+What changed since cluster-route-5
+----------------------------------
+
+* The tile's ``ring_inject`` register, the one ring port register on the
+  free clock, hung at the end of the register tree 21 ps after the 160
+  ring port registers behind the port's clock gates (tile-route-2's view at
+  SS). The tree stage now moves it onto the net of those gates and puts
+  delay buffers in front of it up to their mean arrival (``flow/cts.tcl``,
+  commit 58970db).
+* A register that the tree builder leaves more than 30 um from the driver
+  of a branch net that feeds leaf buffers moves to the nearest leaf of its
+  tree (``flow/cluster_cts.tcl``). On cluster-route-5 such a register's
+  clock pin slewed 71.3 ps at TT against 60 ps.
+* The cluster's supply pins are its M8 and M9 straps (commit 06af499).
+
+The tile
+--------
+
+===============================  ===========================================
+stage                            result
+===============================  ===========================================
+synthesis to placement           12:53 to 12:56; setup +4.67 ps at placement, 61% utilization
+clock tree                       ``ring_inject``: 249.3 ps on the tree, 235.3 ps after 4 delay buffers, gated ring port registers 236.7 ps (placement estimate, nominal); setup +3.49 ps, hold +5.07 ps, 1,273 hold buffers
+global route                     setup +0.24 ps, hold +6.02 ps, 57 hold buffers
+detailed route                   12:58 to 14:12 (6 threads, beside CI and trials), 0 violations
+filled layout, extracted         setup +10.7 ps at SS, hold +2.0 ps at FF
+ECO                              no electrical miss; 337 threshold swaps; setup +10.7 ps, hold +4.8 ps (its target of 8 ps was not reached on 27 endpoints)
+views                            ring port registers 198.6 to 203.5 ps at SS, 146.0 to 152.2 ps at TT, 116.4 to 123.2 ps at FF (tile-route-2: 197.8 to 221.1, 145.6 to 170.7, 116.3 to 143.0)
+sign-off (tile-signoff-7)        14:17 to 14:33, SIGNOFF PASS, 26 checks passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record (written)
+===============================  ===========================================
+
+Sign-off figures of the tile (``build/signoff/rxbf_tile/report.json``):
+
+==============================  ==========================
+figure                          value
+==============================  ==========================
+setup slack, SS / TT / FF       +10.7 / +180.4 / +266.8 ps
+hold slack, SS / TT / FF        +16.8 / +13.1 / +4.8 ps
+clock insertion, SS             214.0 ps, skew 45.3 ps
+port skew                       28.7 ps
+clock slew (worst)              18.0 ps
+placed cells                    18,694
+cell area, utilization          2,693.0 um2, 67.3%
+die                             4,124.9 um2 (90.936 x 45.36 um)
+wire length                     89,793 um
+IR drop                         0.17% (1.19 mV)
+power on the workload, TT       2.01 mW
+DRC, LVS                        0 violations, clean
+==============================  ==========================
+
+The cluster to its filled layout
+--------------------------------
+
+===============================  ===========================================
+stage                            result
+===============================  ===========================================
+floorplan to placement           14:16 to 14:19; setup +1.93 ps, 68,038 um2 with the tiles
+scan enable tree                 2,819 loads, 40 placement buffers out, 80 group buffers in
+register tree                    one register moved off a branch (``u_reg_core.u_port_reset.meta``, 3.8 um to its new leaf)
+stop trees                       50 bands in 17 stops, 19 stop delay steps, widest stop spread 2.1 ps
+tile balance at the tree         16 tile delay steps; worst stop to tile 12.6 ps (placement estimate)
+tree and repair                  setup +14.23 ps, hold +13.84 ps, 2,059 hold buffers
+global route                     setup +12.10 ps, hold +15.01 ps, 153 hold buffers, 1 tile delay step; worst stop to tile 12.0 ps, widest stop spread 6.0 ps
+detailed route                   14:27 to 14:59 (8 threads), 0 violations
+filled layout, extracted         setup -1.9 ps at SS, hold -25.4 ps at FF (TNS -1,314 ps); worst stop to tile 16.4 ps, widest stop spread 6.8 ps
+===============================  ===========================================
+
+The hold misses run from the beam output registers ``spine2_word`` into
+the output FIFO's ``stored`` registers. At FF the launching register is
+clocked at 236.2 ps and the capturing one at 317.1 ps: the FIFO entry's
+clock gate hangs behind a BUFx12f that the tree's clock net repair put on
+a long wire from its leaf (``wire2610``, 57.9 ps), and the gate's own
+delay is 59.1 ps at a 24 ps input slew. Global route had read this path
+some 40 ps shorter. The data path holds one hold buffer and an inverter,
+both already in the slowest flavour, so the ECO's swaps could not reach
+the miss.
+
+The ECO of the old commit then stopped three times on DRT-1231 in its
+incremental route, each about 16 minutes in: twice on
+``u_row_3/wr_data[15]`` and ``u_beam_output.spine2_word[9]``, once on
+``u_beam_output.g_entry[3].stored[26]/SE``. A trial of the new hold repair
+on the same layout stopped on the same two pins.
+
+The cluster's ECO at 2c366bb
+----------------------------
+
+The ECO ran on this run's ``6_final.odb`` and ``6_final.spef`` with the
+command that make gives the stage, on 14 threads, from 15:55 to 16:24
+(``build/rxbf_cluster/logs/6_eco.log``):
+
+==============================  ============================================
+step                            result
+==============================  ============================================
+before                          setup -1.9 ps at SS, hold -25.4 ps at FF; 4 slew misses
+electrical and hold repair      1 buffer for slew; 98 hold endpoints, 176 hold buffers; 353 nets to route
+incremental route               stopped on DRT-1231 (``u_row_3/wr_data[15]``, ``u_beam_output.spine2_word[9]``) after two iterations
+route from the guides           every one of 17,049 signal nets lost its wires; the router ended with 202 violations (191 metal spacing on M1 and M2, 8 shorts, 3 cut spacing), most beside the gated clocks of the ingest FIFO entries at the north edge
+extracted                       setup +6.6 ps, hold +2.9 ps; no slew, capacitance or fanout miss
+tile clock trim                 5 swaps; worst stop to tile 14.8 ps
+port register trim              11 swaps; hold +3.9 ps
+threshold swaps                 none needed: setup +6.6 ps at SS, hold +3.9 ps at FF
+==============================  ============================================
+
+The hold repair did what it was for. The route did not: the second
+``detailed_route`` of the session started from the first one's state with
+its 202 violations, and its iterations left them as they were, so the
+layout that this ECO wrote breaks the spacing rules in 202 places.
