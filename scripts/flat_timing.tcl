@@ -1,6 +1,7 @@
 # Flat timing of rxbf_cluster with its sixteen tiles, one mode and corner a session
 #   sta -no_splash -exit scripts/flat_timing.tcl          (FLAT_MODE, FLAT_CORNER, FLAT_TILE_NETLIST,
-#                                                          FLAT_TILE_SPEF, FLAT_CLUSTER_NETLIST, FLAT_CLUSTER_SPEF)
+#                                                          FLAT_TILE_SPEF, FLAT_CLUSTER_NETLIST, FLAT_CLUSTER_SPEF,
+#                                                          FLAT_SDC in place of the mode's project SDC)
 #   openroad -no_init -exit scripts/flat_timing.tcl       (FLAT_PLACED_DB, FLAT_WRITE_NETLIST, FLAT_WRITE_SPEF)
 
 # Placed level: netlist and parasitics estimated from placement
@@ -58,7 +59,7 @@ proc captured {script} {
 set inputs [dict create \
   tile_netlist $::env(FLAT_TILE_NETLIST) tile_spef $::env(FLAT_TILE_SPEF) \
   cluster_netlist $::env(FLAT_CLUSTER_NETLIST) cluster_spef $::env(FLAT_CLUSTER_SPEF) \
-  sdc constraints/rxbf_cluster.$mode.sdc]
+  sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/rxbf_cluster.$mode.sdc"}]]
 dict for {name path} $inputs {
   if {![file isfile $path]} {
     fail_now "no $name at $path"
