@@ -1,30 +1,38 @@
-# Detailed route of the ECO's layout again, in a session of its own
+# Detailed route of the ECO's layout, in a session of its own
 #
-# The ECO's session extracts its layout after routing, and extraction drops
-# the router's min-area patches, so the database that the session writes
-# lacks them (sign-off counted 11,418 rule violations on the cluster of
-# release-1). A second detailed_route in that session also starts from the
-# first one's state: after DRT-1231 it left 202 violations as they were. So
-# when the ECO has routed, this session reads what it wrote, routes it
-# again from its own wires, fills it, writes the layout and only then
-# extracts it. It runs from flow/eco_timing.tcl.
+# flow/eco_timing.tcl runs this when its repair changed the layout, with
+# every signal net's wires removed and the guides kept. Routing only the
+# changed nets in the ECO's session stopped on the cluster of release-1 on
+# DRT-1231, on pins of nets that kept their wires, and a second
+# detailed_route in that session started from the first one's state and
+# left 202 violations. Extraction drops the router's min-area patches, so
+# the layout is written before it is extracted.
 
 source flow/backend_common.tcl
 source flow/layout_common.tcl
-read_db $out/6_eco.odb
-set_parasitics_model
+read_db $out/6_eco_unrouted.odb
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-remove_fillers
-detailed_route -output_drc $reports/eco_reroute_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
-puts "ECO route again: $violations violations after detailed routing"
+puts "ECO route: $violations violations after detailed routing"
 if {$violations > 0} {
-  error "$violations routing violations remain after the ECO's second route"
+  error "$violations routing violations after the ECO's route"
 }
+
+# Every signal net with more than one pin must have wires
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
+}
+
 place_fill
-write_layout 6_eco
-extract_layout $out/6_eco.spef
-read_extracted $out/6_eco.spef
-report_slack_summary
-report_checks -path_delay max -scenes SS -group_path_count 5 -format end > $reports/eco_setup_ss.rpt
-report_checks -path_delay min -scenes FF -group_path_count 5 -format end > $reports/eco_hold_ff.rpt
+write_db $out/6_eco_routed.odb
+extract_layout $out/6_eco_routed.spef

@@ -182,15 +182,16 @@ report_state "before"
 # and routed again. It sees the misses on extracted parasitics but sizes its
 # buffers on estimated wires, and at global routing the estimates read the
 # cluster's long scan enable nets at 188 to 244 ps where extraction gave up
-# to 345 ps. So it works to a margin below the limits, and runs again on a
-# new extraction for what is left.
+# to 345 ps. So it works to a margin below the limits. It runs once, on the
+# layout of the final stage; the layout that it routes anew is only
+# reported on.
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 set margin $::env(ECO_ELECTRICAL_MARGIN)
 set misses [check_electrical $reports/eco_electrical_before.rpt]
 set pass 0
-set extracted 0
 set hold_buffers 0
-while {([tcl::mathop::+ {*}$misses] > 0 || ($pass == 0 && [hold_wns_ff] < 0.0)) && $pass < 3} {
+set rerouted_layout [expr {[info exists ::env(ECO_REROUTED)] && $::env(ECO_REROUTED)}]
+while {!$rerouted_layout && ([tcl::mathop::+ {*}$misses] > 0 || ([hold_wns_ff] < 0.0)) && $pass < 1} {
   incr pass
   set places [cell_places $block]
   set pins [net_pins $block]
@@ -271,85 +272,38 @@ while {([tcl::mathop::+ {*}$misses] > 0 || ($pass == 0 && [hold_wns_ff] < 0.0)) 
   puts "electrical pass $pass: [dict size $rerouted] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
 
-  # Detailed route of those nets
-  # The router keeps the wires of the other nets only in its first pass. It
-  # then rips up nets near its markers anywhere in the block, and it reads
-  # markers on an untouched routed block too. It writes every net back at
-  # the end without the min-area patches of the nets that kept their wires,
-  # so a layout that took this path needs the sign-off DRC again.
-  # It can also stop on a pin without an access point (DRT-1231) on a net
-  # that kept its wires.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_route_drc_$pass.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      puts "electrical pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
-      break
-    }
-    set stranded {}
-    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      if {[string match PIN/* $pin_name]} {
-        set term [$block findBTerm [string range $pin_name 4 end]]
-      } else {
-        set term [$block findITerm $pin_name]
-      }
-      if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
-        lappend stranded [$term getNet]
-      }
-    }
-    if {$attempt == 2 || ![llength $stranded]} {
-      error $message
-    }
-    # Every signal net then loses its wires, and the router starts again
-    # from the guides. On the cluster of the release run at 06af499 the
-    # incremental route stopped so about 16 minutes in, twice on
-    # u_row_3/wr_data[15] and u_beam_output.spine2_word[9] and once more on
-    # another pin after their nets had lost their wires.
-    if {$attempt == 1} {
-      set stranded {}
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          lappend stranded $net
-        }
-      }
-    }
-    foreach net $stranded {
+  # Detailed route in sessions of their own
+  # Routing only the changed nets in this session stopped on the cluster of
+  # release-1 on DRT-1231, on pins of nets that kept their wires; a second
+  # detailed_route in the same session started from the first one's state
+  # and left 202 violations; and extraction here drops the router's
+  # min-area patches from the database that this session would write. So
+  # every signal net loses its wires, keeping its guides, and the layout
+  # goes to flow/eco_route.tcl, which routes it from the guides as the
+  # route stage does, fills it, writes it and then extracts it. This script
+  # then runs again on that layout for the clock trims and the swaps, and
+  # this session ends.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "electrical pass $pass: [llength $stranded] more nets to route after DRT-1231"
   }
-
-  # Every signal net with more than one pin must have wires
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted [$net getName]
-    }
-  }
-  if {[llength $unrouted]} {
-    error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-  }
-
-  # Fill and extraction
-  place_fill
-  extract_layout $out/6_eco.spef
-  set extracted 1
-  read_extracted $out/6_eco.spef
-  report_state "electrical pass $pass"
-  set misses [check_electrical $reports/eco_electrical_$pass.rpt]
+  write_db $out/6_eco_unrouted.odb
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $out/logs/6_eco_route.log flow/eco_route.tcl >@ stdout 2>@ stderr
+  set ::env(ECO_SOURCE) $out/6_eco_routed.odb
+  set ::env(ECO_SPEF) $out/6_eco_routed.spef
+  set ::env(ECO_REROUTED) 1
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $out/logs/6_eco_swaps.log flow/eco_timing.tcl >@ stdout 2>@ stderr
+  exit
 }
 foreach name $::env(ECO_FREE_PORTS) {
   set_case_analysis 0 [get_ports $name]
 }
 
-# Without a repair the swaps leave the extraction as it was
-if {!$extracted} {
-  file copy -force $::env(ECO_SPEF) $out/6_eco.spef
-}
+# The swaps leave the extraction as it was
+file copy -force $::env(ECO_SPEF) $out/6_eco.spef
 
 # Tile clock trim, at the cluster
 if {[info exists ::env(TILE_VIEWS)]} {
@@ -396,9 +350,3 @@ check_electrical $reports/eco_electrical.rpt
 
 write_layout 6_eco
 
-# A layout that this session routed is routed again in a session of its
-# own, which writes it before extracting it (flow/eco_route.tcl)
-if {$extracted} {
-  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $out/logs/6_eco_route.log flow/eco_route.tcl >@ stdout 2>@ stderr
-}

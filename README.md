@@ -8,46 +8,44 @@ samples, each tile applies fine steering and apodization to its four
 channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
 four beams per frame, one beam every 16 cycles at full rate.
 
-![cluster after routing](runs/cluster-route-5.png)
+![cluster after routing](runs/release-1.png)
 
-Both levels have a whole `signoff run` with SIGNOFF PASS on one build: the
-tile (tile-signoff-6) and the cluster on the layout of cluster-route-4
-(cluster-signoff-5), with their layouts from commits 44c7cf6 to ca39920 and
-the sign-off at fc4f16e. That is not yet the design signed off, for three
-reasons. The tile's timing views of that build were later found to state
-the tile's clock paths up to 36 ps early at SS (their stage read the SDC
-before extracting), and the cluster was balanced and signed off on them.
-Flat timing of that layout, the project's check across both levels, reads
-the ring skew at up to 61.8 ps against 30 ps and misses setup by 13.8 ps.
-And the flow on main, with the views corrected, gives cluster-route-5: its
-ring skew is down to 32.8 ps at SS and 38.2 ps at FF by flat timing, but its
-sign-off (cluster-signoff-6) misses the 60 ps clock slew limit at one clock
-pin at TT (71.3 ps), and flat hold misses by 2.5 ps at FF. Every miss
-stands in `signoff/pending` with its figure, and the hand-off views come
-from cluster-route-5.
+The release run (release-1, commit 06af499) started `make signoff` from a
+clean checkout with an empty build. The tile came through to SIGNOFF PASS
+(tile-signoff-7). The cluster came through to its filled, extracted layout,
+where hold missed by 25.4 ps at FF, more than the ECO's threshold swaps can
+mend, and the run was stopped in the cluster's ECO. The ECO then gained
+delay buffers for hold and ran on that layout (commit 2c366bb): timing,
+clocks, IR drop and LVS passed in its sign-off (cluster-signoff-7), but its
+route broke the spacing rules, and flow/eco_route.tcl was added to route
+such a layout again in a session of its own (commit 7ff48f5). So the
+design is not yet signed off at both levels in one run. What stands is in
+`Open` below and in `signoff/pending`, each with its figure and run.
 
 ## Targets
 
-Figures from cluster-signoff-5 and tile-signoff-6 (cluster-route-4) unless
-the row names cluster-route-5.
+Tile figures from tile-signoff-7 (release-1, 06af499). Cluster figures
+from cluster-signoff-7: release-1's cluster with the ECO at 2c366bb. Flat
+figures from own-checks-4 on the same netlists and parasitics.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +14.1 ps, hold +5.4 ps; cluster setup +3.98 ps, hold +3.02 ps (sign-off, extracted, both modes, SS to FF); cluster-route-5 setup +15.5 ps, hold +2.0 ps (its ECO) | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e, cluster-route-5 0131953 |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,689 placed in the final tile | tile-synth-1 5ef27d9, tile-signoff-6 ca39920 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,351 placed | cluster-signoff-5 fc4f16e |
-| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,689 + 16,351) | cluster-signoff-5 fc4f16e |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e |
-| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | tile-route-2 44c7cf6, tile-signoff-6 ca39920 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes (cluster 6,047 cycles, 0 mismatches) on both layouts | own-checks-3 fc4f16e |
-| channels between tiles | at most 8 um | 2.064 um | floorplan check, own-checks-3 fc4f16e |
-| SLVT share | at most 35% at each level | tile 1.04%, top 1.48% (cluster-route-4), 1.44% (cluster-route-5) | own-checks-3 fc4f16e |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | tile-route-2 44c7cf6, cluster-route-4 44c7cf6 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.07% on the planned bumps | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e |
-| ring skew, stop register to tile port register | at most 30 ps | 61.8 ps at SS (cluster-route-4); 32.8 ps at SS and 38.2 ps at FF (cluster-route-5): not met | own-checks-3 fc4f16e (flat timing of cluster-route-4 ca39920 and cluster-route-5 0131953) |
-| power | none set | 41.3 mW on the workload at TT, 32.0 mW of it in the tiles | cluster-signoff-5 fc4f16e |
-| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on cluster-route-4, on tile views found wrong since; cluster-route-5 FAIL on one clock pin's slew | tile-signoff-6 ca39920, cluster-signoff-5 fc4f16e, cluster-signoff-6 fc4f16e |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.6 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-7 06af499, cluster-signoff-7 2c366bb |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-7, cluster-signoff-7 |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-7 06af499 |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,205 placed | cluster-signoff-7 2c366bb |
+| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,205) | cluster-signoff-7 2c366bb |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7, cluster-signoff-7 |
+| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-1 06af499 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes (cluster 9 chains, 0 mismatches) | own-checks-4 2c366bb |
+| channels between tiles | at most 8 um | 2.064 um | own-checks-4 |
+| SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-4 |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | release-1 06af499 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7, cluster-signoff-7 |
+| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS (tile 12), by flat timing | own-checks-4 2c366bb |
+| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-7 |
+| layout rules | no violation | tile 0; cluster after the ECO at 2c366bb: 202 router violations and 11,418 sign-off markers, most of them min-area for want of the router's patches | tile-signoff-7, cluster-signoff-7 |
+| sign-off | SIGNOFF PASS at both levels in one run | tile PASS; cluster FAIL on routing and DRC (and on a pending row that no longer fails) | tile-signoff-7 06af499, cluster-signoff-7 2c366bb |
 
 ## Test
 
@@ -68,32 +66,36 @@ outline, need a layout and are judged by the whole sign-off only. CI took
 
 ## Release
 
-    make -j2 signoff
+    make -j2 signoff SIGNOFF_RECORD=--record
 
 rebuilds both levels from a clean checkout: the tile to GDS with its ECO
 and its routed views, the tile's whole `signoff run`, the cluster to GDS on
 those views beside it, then the cluster's whole `signoff run` and last the
 project's own checks on the netlists and parasitics that sign-off wrote
-(`make own-checks OWN_FROM=signoff`). Pin the thread counts with
-`THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6`. From this session's stages it
-takes about three and a half hours on 15 cores: the tile to its views about
-an hour (detailed route 44 minutes), the cluster to its views about 1 hour
-20 minutes (detailed route 29 to 36 minutes), each sign-off 28 to 35 minutes,
-the own checks about 30 minutes. It has not yet run in one piece from an
-empty build: this session's release build ran it in three invocations on one
-build folder (runs/cluster-signoff-4.rst), and cluster-route-5 was built
-beside it with the corrected tile views (runs/cluster-route-5.rst).
+(`make own-checks OWN_FROM=signoff`). `SIGNOFF_RECORD=--record` has both
+sign-offs write their figures to `runs/signoff.csv` in place of comparing
+them, for a run whose figures move. Pin the thread counts, for example
+`THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6`.
+
+release-1 (runs/release-1.rst) ran it at 06af499 from an empty build:
+synthesis to the tile's placement in 3 minutes, its detailed route in 74
+minutes on 6 threads beside other work, the tile's views at 14:17 (1 hour
+24 minutes in) and its sign-off in 16 minutes beside the cluster. The
+cluster reached its filled layout in 44 minutes more (detailed route 32
+minutes on 8 threads). Its ECO stopped the run: see the note at the top.
+A second run from an empty build at 4183331 was stopped in the tile's
+detailed route to leave the cores to the ECO. No run has yet gone from an
+empty build to SIGNOFF PASS at both levels, and no release is tagged.
 
     make handoff
 
 gathers the views for chip integration in `build/handoff/`: both GDS, LEF
-abstracts, the pin order (`flow/pin_order.py`), Liberty for SS, TT and FF,
-final netlists, the ECO's SPEF and the SDC of each mode, and reads every
-view back in fresh KLayout and OpenSTA sessions
+abstracts with the cluster's supply pins on its M8 and M9 straps, the pin
+order (`flow/pin_order.py`), Liberty for SS, TT and FF, final netlists, the
+ECO's SPEF, and the SDC of each mode written by the timer with every port
+budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
+reads every view back in fresh KLayout and OpenSTA sessions
 (`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
-It ran on tile-route-2 and cluster-route-5, both read-backs PASS
-(runs/own-checks-3.rst). No release is tagged: the closure run has not yet
-run in one piece, and the misses below stand.
 
 Other targets:
 
