@@ -124,3 +124,70 @@ The hold repair did what it was for. The route did not: the second
 ``detailed_route`` of the session started from the first one's state with
 its 202 violations, and its iterations left them as they were, so the
 layout that this ECO wrote breaks the spacing rules in 202 places.
+
+cluster-signoff-7: the whole sign-off of that layout
+----------------------------------------------------
+
+``signoff run signoff/rxbf_cluster.toml -j 12 --record`` at 2c366bb, after
+the cluster's GDS and views were written with make's commands, 16:25 to
+16:43: SIGNOFF FAIL, 25 checks passed; failed: routing, drc, clocks; not
+applicable: lock, frozen, antenna, rebuilt, faults, record (written). The
+tile's PASS on the same GDS counts in ``levels``.
+
+* routing and DRC: 10,088 router markers and 11,418 DRC markers, most of
+  them ``Min_Area`` on M2 to M6 and ``Corner_Spacing`` on M2 to M5, with
+  sign-off's note "no wire has a patch: extract_parasitics drops them, so
+  write the database and the DEF before it".
+* clocks: every item passes; the check fails only because the pending row
+  for the clock pin slew of cluster-route-5 no longer matches a miss
+  ("nothing fails under the pending row ...: remove the row"). The worst
+  clock slew is 58.3 ps against 60 ps, so the move of the stray register
+  off its branch holds.
+
+==============================  ==========================
+figure                          value
+==============================  ==========================
+setup slack, SS / TT / FF       +6.6 / +153.5 / +218.9 ps
+hold slack, SS / TT / FF        +21.4 / +18.6 / +3.9 ps
+setup slack, scan shift, SS     +4,657 ps
+clock insertion, SS             422.5 ps, skew 123.3 ps
+port skew                       45.7 ps
+clock slew (worst)              58.3 ps
+placed cells of the top         16,205 (11,599 logic cells)
+cell area, utilization          2,269.0 um2 beside the tiles, 89.2%
+die                             76,788 um2
+wire length                     179,815 um
+IR drop                         1.03%
+power on the workload, TT       41.6 mW
+==============================  ==========================
+
+own-checks-4: the own checks on that sign-off's output
+------------------------------------------------------
+
+``make -j4 -k own-checks OWN_FROM=signoff`` on the netlists and parasitics
+that tile-signoff-7 and cluster-signoff-7 wrote, 16:43 to 17:15:
+
+==================================  =========================================
+check                               result
+==================================  =========================================
+SLVT share                          tile 1.05%, top 1.44%: PASS
+four-state simulation               PASS
+floorplans                          tile and cluster PASS (channels 2.064 um)
+scan shift                          tile and cluster PASS
+clock tree, sign-off's parasitics   PASS at SS, TT and FF (it now reads sign-off's netlist): tile 214.0 ps with 45.3 ps of skew at SS; top register tree 421.9 ps with 123.3 ps of skew at SS, 275.6 ps with 81.5 ps at FF; tile pins within 21.0, 20.3 and 24.4 ps of their stops at SS, TT and FF
+flat timing, func                   ring skew 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1; tile 13 29.3 ps): FAIL at FF; hold +20.0, +13.1, +1.6 ps; setup -10.9 ps at SS (FAIL), +141.9, +214.1 ps
+==================================  =========================================
+
+The setup miss at SS is flat timing's, not the design's: the project SDC
+read flat took the register nearest the mean clock arrival over the tiles'
+registers too (``u_tile_14/u_ring_port/ring_out[23]``, clocked at
+476.1 ps), where sign-off takes it among the top's. With the SDC written
+with sign-off's reference register, flat setup at SS reads +6.6 ps, as
+sign-off (commit d4ed8e2; a run of ``scripts/flat_timing.tcl`` at SS on the
+same inputs).
+
+The ring skew misses at FF on tile 1, between stop 0 and the tile's
+capture registers: the tile's clock is early. The balance leaves a tile up
+to 12.5 ps early at global route, and the ECO's trim only swaps the
+flavours of the delay buffers already in front of a tile; tile 1 stood
+9.3 ps early at FF in the flow's own figure before the ECO.

@@ -149,41 +149,42 @@ installed.
 
 ## Open
 
-- Ring skew (`signoff/pending`). Three attempts: the tile branch balanced to
-  the middle of the view's clock path (cluster-route-2, 88.5 ps at SS), stop
-  trees with the tiles balanced to their ring port registers
-  (cluster-route-4, 61.8 ps), and the same on corrected tile views
-  (cluster-route-5, 32.8 ps at SS and 38.2 ps at FF, 2 and 4 tiles over).
-  What is left is a difference of some 13 ps at SS between the flow's
-  balance, which times the tile by its Liberty view, and flat timing, which
-  sees the tile's clock pin loaded by its real wire and driven with a real
-  slew; the `ring_inject` register also sits 23 ps after the other ring
-  port registers inside the tile. Balancing on flat arrivals, or a tile
-  tree that brings its ring port registers together, is the next step.
-- The clock slew of one pin of cluster-route-5 (`signoff/pending`): 71.3 ps
-  at TT against 60 ps at `u_beam_output.spine2_word[62]`, on a leaf net of
-  the stock register tree whose wire sets it (an SLVT driver gives
-  70.5 ps). It needs a buffer on that leaf, before or after routing.
-- Flat hold of cluster-route-5 misses by 2.5 ps at FF on five paths from a
-  tile's `ring_out` registers to its stop (`signoff/pending`). Sign-off,
-  which times the tiles by their views, reads hold +2.0 ps.
-- Flat setup of cluster-route-4 misses by 13.8 ps at SS on `beam_ready`:
-  flat timing measures the SDC's mean clock arrival over the tiles'
-  registers too, which that layout clocked late. cluster-route-5 passes
-  (+14.7 ps).
-- The clock tree check cannot read sign-off's parasitics of this build
-  (`STA-1650`, nets whose names hold a `/` are not found), so the own
-  checks take the flow's extraction for it (`OWN_FROM=final`).
-- `make signoff` has not run in one piece from an empty build.
-- The ECO's electrical repair reroutes the whole level in this OpenROAD and
-  left 300 router violations in a trial (runs/tile-eco-trial-1.rst). It
-  found nothing to repair at either level in this session's runs.
-- The cluster's LEF has its supply pins on M9 only; the M8 straps lie under
-  the obstruction. The SDCs source the sign-off command's `sdc.tcl` for
-  their port budgets (doc/integration.rst).
+- The decisive run. release-1 went from an empty build at 06af499 to the
+  tile's SIGNOFF PASS and the cluster's filled layout; the cluster's ECO
+  stopped it. No run has yet gone from an empty build to SIGNOFF PASS at
+  both levels.
+- The cluster's hold after extraction: -25.4 ps at FF on release-1 where
+  global route read +15.0 ps, on paths from the beam output registers into
+  the output FIFO. The clock of each FIFO entry's gate runs through a
+  BUFx12f that the tree's clock net repair put on a long wire (57.9 ps),
+  and the gate then takes 59.1 ps; the estimate at global route missed
+  some 40 ps of it. The ECO now repairs such misses with delay buffers (176
+  on release-1's layout, after which hold read +3.9 ps), but needs a route
+  for them: see the next item. The cause, the long clock wire to the entry
+  gates, is not yet treated before routing.
+- The ECO's route. On release-1's cluster, routing the changed nets in the
+  ECO's session stopped on DRT-1231, a second route in the same session
+  left 202 violations, extraction in that session dropped the router's
+  min-area patches (sign-off counted 11,418 markers in cluster-signoff-7),
+  and a fresh route of that layout crashed. The ECO now routes a repaired
+  layout from the guides in a session of its own and swaps in another
+  (commit df12ace); see runs/release-1.rst for how far that went.
+- Ring skew: 28.5 ps at SS and 29.9 ps at TT by flat timing on release-1's
+  cluster after the ECO at 2c366bb (own-checks-4), within the 30 ps, where
+  cluster-route-5 read 32.8 and 32.6 ps. The tile's `ring_inject` register
+  is now clocked with the other ring port registers (their spread fell
+  from 23.3 to 4.9 ps at SS). The margin is small: tile 12 reads 28.5 ps.
+- Flat timing counted the SDC's port budgets from a mean clock arrival
+  over the tiles' registers as well, and read setup -10.9 ps at SS on
+  `beam_ready`; it now takes sign-off's reference register and reads
+  +6.6 ps, as sign-off does.
+- The ECO's electrical repair runs once, on the final stage's layout; the
+  layout that it routes anew is only reported on.
 - The tile's final utilization is 67.3%: the specification's 62% is met at
   placement (61.3%), and the clock tree and hold buffers add the rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
   cluster holds about 315,000 placed cells rather than 415,000.
 - The tree and route stages of the two levels still repeat their repair
-  steps (`duplicates`): folding them needs the tile's tree and route again.
+  steps (`duplicates`).
+- No release is tagged and the hand-off views in `build/handoff/` were last
+  built from cluster-route-5 (runs/own-checks-3.rst).
