@@ -169,8 +169,12 @@ reading itself. Each fix below names the run or test that covers it.
        its pins and wire. Global-route repair works 25% below the slew
        limit, and the ECO repairs slew, capacitance and fanout on the
        extracted layout with incremental routing.
-     - electrical passes in cluster-signoff-3 to -6, and the ECO found no
-       miss on cluster-route-4 and -5
+     - electrical passes in cluster-signoff-3 to -7. On release-1's
+       cluster the ECO repaired 4 slew misses and, since commit 4183331,
+       98 hold misses with 176 delay buffers, but its route in the same
+       session broke the layout rules (cluster-signoff-7); the ECO now
+       routes a repaired layout from the guides in a session of its own
+       (release-1, commit df12ace)
    * - RD-3
      - high
      - The stock register tree spread one stop's registers over 50 ps and
@@ -180,8 +184,11 @@ reading itself. Each fix below names the run or test that covers it.
        arrival, and each tile pin is balanced against the middle of its
        ring port registers' arrivals, written beside the view, at the tree,
        at global route and by flavour swaps on the extracted layout.
-     - still open: flat timing reads 61.8 ps on cluster-route-4 and 32.8 ps
-       at SS, 38.2 ps at FF on cluster-route-5 (signoff/pending)
+     - still open at FF: flat timing reads 61.8 ps on cluster-route-4,
+       32.8 ps at SS and 38.2 ps at FF on cluster-route-5, and 28.5 ps at
+       SS, 29.9 ps at TT and 33.1 ps at FF (tile 1) on release-1's cluster
+       after the tile's ``ring_inject`` register joined the other ring port
+       registers (own-checks-4, signoff/pending)
    * - RD-4
      - medium
      - The timing ECO read the SDC before the parasitics, so the port
@@ -208,3 +215,50 @@ reading itself. Each fix below names the run or test that covers it.
        for the tree and route reports, fill and extraction. The repair steps
        of the tree and route stages still repeat each other.
      - tile-route-2 and cluster-route-4 ran the shared scripts
+
+Release run
+-----------
+
+The release run (release-1, runs/release-1.rst) and the work on its
+cluster gave three more cases. Each names the run that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RR-1
+     - high
+     - Extraction of release-1's cluster read hold at -25.4 ps at FF where
+       global route read +15.0 ps, on paths from the beam output registers
+       into the output FIFO. Each entry's clock gate hangs behind a
+       BUFx12f on a long wire (57.9 ps), which the estimate missed by some
+       40 ps, and no cell on the data path could be slowed by a swap.
+     - The ECO repairs hold misses with delay buffers (commit 4183331).
+       The long clock wire itself is not yet treated before routing.
+     - the ECO at 2c366bb: 98 endpoints, 176 buffers, hold +3.9 ps
+       (cluster-signoff-7); still open at its cause
+   * - RR-2
+     - high
+     - The ECO routed its changes in its own session: it stopped on
+       DRT-1231, a second route in the session kept the first one's 202
+       violations, and the session extracted before writing, which drops
+       the router's min-area patches (11,418 markers in
+       cluster-signoff-7). A fresh route of that layout crashed.
+     - A repaired layout loses every signal wire, keeping its guides, and
+       is routed, filled, written and extracted in a session of its own
+       (``flow/eco_route.tcl``); the swaps follow in another (commit
+       df12ace).
+     - release-1's cluster with the ECO at df12ace (runs/release-1.rst)
+   * - RR-3
+     - medium
+     - Flat timing read the SDC's port budgets from a mean clock arrival
+       over the tiles' registers too, 50 ps later than sign-off's, and
+       missed setup by 10.9 ps at SS on ``beam_ready``.
+     - ``make flat-timing`` writes each mode's SDC with sign-off's
+       reference register and reads that (commit d4ed8e2).
+     - flat setup +6.6 ps at SS on cluster-signoff-7's output, as sign-off

@@ -277,9 +277,10 @@ and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 32 ``VDD`` and 21
 the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
-own. On the workload at TT the cluster draws 40.9 mW and the static drop
-is 1.15% on VDD and 1.02% on VSS at the tile pins and the top's cells
-(cluster-signoff-1), with 0.17% inside a tile (tile-signoff-3).
+own. On the workload at TT the cluster draws 41.6 mW, 32.1 mW of it in the
+tiles, and the static drop is 1.03% at the tile pins and the top's cells
+(cluster-signoff-7, release-1's layout with the ECO at 2c366bb), with 0.17%
+inside a tile (tile-signoff-7).
 
 Programming
 -----------

@@ -690,8 +690,12 @@ the spine (middle of the columns, pairs of rows, rows, one buffer a tile)
 that starts on the trunk's first branching net. Each tile pin is balanced
 against the mean arrival of the stop registers on its two ring paths, by
 the middle of the clock arrivals at the tile's ring port registers, which
-the tile's view stage writes beside each Liberty view (197.8 to 221.1 ps at
-SS and 116.3 to 143.0 ps at FF, tile-route-2). Delay buffers go in front of
+the tile's view stage writes beside each Liberty view (198.6 to 203.5 ps at
+SS and 116.4 to 123.2 ps at FF, release-1). The tile's own tree stage puts
+its ``ring_inject`` register, the one ring port register on the free
+clock, onto the net of the ring port's clock gates with delay buffers up to
+the gated registers' mean arrival; on the stock tree it came 21 ps after
+them (197.8 to 221.1 ps at SS, tile-route-2). Delay buffers go in front of
 an early tile's own buffer at the tree stage, again at global route, where
 the stops come out some 12 ps later than the tree stage's estimate, and the
 ECO swaps their flavours on the extracted layout. A BUFx4 in the same
@@ -968,33 +972,35 @@ is repaired after the clock tree.
 Final sizes and margins
 -----------------------
 
-The figures below come from the whole sign-off runs of this release build.
-The tile is the layout of tile-route-2 (tile-signoff-6). The cluster is
-given twice: cluster-route-4, signed off by cluster-signoff-5 on tile views
-whose clock paths were later found early by up to 36 ps, and
-cluster-route-5, the same flow on the corrected views (cluster-signoff-6,
-one clock slew miss).
+The figures below come from the release run (release-1 at 06af499,
+runs/release-1.rst). The tile is its layout and whole sign-off
+(tile-signoff-7, SIGNOFF PASS). The cluster is its layout after the ECO at
+2c366bb, whose sign-off (cluster-signoff-7) passed timing, clocks, IR drop
+and LVS but failed routing and DRC, since that ECO's route broke the
+layout rules. The column for cluster-route-5 (cluster-signoff-6) is the
+previous session's.
 
 ======================================  ===================  ===================  ===================
-figure                                  tile                 cluster-route-4      cluster-route-5
+figure                                  tile                 cluster, release-1   cluster-route-5
 ======================================  ===================  ===================  ===================
 outline (um)                            90.936 x 45.36       194.928 x 393.930    194.928 x 393.930
 die area (um2)                          4,124.9              76,788               76,788
-placed cells                            18,689               16,351 of the top    15,975 of the top
-cell area (um2)                         2,692.5              2,283.8              2,253.0
+placed cells                            18,694               16,205 of the top    15,975 of the top
+cell area (um2)                         2,693.0              2,269.0              2,253.0
 utilization                             67.3% (61.3% placed) 89.2% with the tiles 89.1% with the tiles
 channels between tiles                  -                    2.064 um             2.064 um
-clock insertion at SS                   214 ps mean          434.6 ps             423.0 ps
-clock skew at SS                        45.7 ps              118.9 ps             110.9 ps
-setup WNS at SS, func                   +14.1 ps             +3.98 ps             +15.5 ps
-setup WNS at TT and FF, func            +180.0, +264.8 ps    +155.8, +216.9 ps    not read
-hold WNS at FF, TT and SS               +5.4, +13.0, +16.4   +3.0, +10.0, +22.8   +2.0, +18.1, not read
-setup WNS at SS, scan_shift             +6,403 ps            +4,719 ps            not read
-IR drop                                 0.17%                1.07%                1.00%
-power on the workload at TT             2.00 mW              41.3 mW              41.5 mW
-ring skew by flat timing                -                    61.8 ps at SS        32.8 ps SS, 38.2 FF
+clock insertion at SS                   214.0 ps mean        422.5 ps             423.0 ps
+clock skew at SS                        45.3 ps              123.3 ps             110.9 ps
+setup WNS at SS, func                   +10.7 ps             +6.6 ps              +15.5 ps
+setup WNS at TT and FF, func            +180.4, +266.8 ps    +153.5, +218.9 ps    not read
+hold WNS at FF, TT and SS               +4.8, +13.1, +16.8   +3.9, +18.6, +21.4   +2.0, +18.1, not read
+setup WNS at SS, scan_shift             +6,400 ps            +4,657 ps            not read
+IR drop                                 0.17%                1.03%                1.00%
+power on the workload at TT             2.01 mW              41.6 mW              41.5 mW
+ring skew by flat timing                -                    28.5 SS, 29.9 TT,    32.8 SS, 38.2 FF
+                                                             33.1 FF
+layout rules                            clean                11,418 markers       clean
 ======================================  ===================  ===================  ===================
 
-The tile's clock figures are its tree's on the final layout (tile-signoff-1,
-same tree). The cluster's insertion and skew are sign-off's over the top's
-own registers.
+The clock figures are sign-off's over each level's own registers; the
+tile's ring port registers arrive at 198.6 to 203.5 ps at SS in its view.

@@ -327,3 +327,47 @@ clocks, so their hold figures are for information only.
      -
      -
      - own-checks-3.rst
+   * - release-1
+     - 06af499
+     - rxbf_tile
+     - make signoff from an empty build: the tile to GDS and tile-signoff-7, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,693.0 (67.3%)
+     - release-1.rst
+   * - release-1
+     - 06af499
+     - rxbf_cluster
+     - filled and extracted layout; the run stopped in the ECO
+     - -1.9
+     - -1.9
+     - -25.4
+     - 0
+     - 0 router violations
+     - beside the tiles
+     - release-1.rst
+   * - cluster-signoff-7
+     - 2c366bb
+     - rxbf_cluster
+     - ECO with hold buffers on release-1's layout, whole sign-off FAIL (routing, DRC; clocks on a stale pending row)
+     - +6.6
+     - 0
+     - +3.9
+     - 0
+     - 11,418 markers
+     - 2,269.0 beside the tiles
+     - release-1.rst
+   * - own-checks-4
+     - 2c366bb
+     - both
+     - own checks on tile-signoff-7 and cluster-signoff-7
+     - flat -10.9 (budgets from the tiles' mean; +6.6 from sign-off's reference)
+     -
+     - flat +1.6 at FF
+     -
+     -
+     - ring skew 28.5, 29.9, 33.1 ps
+     - release-1.rst
