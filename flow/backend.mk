@@ -45,7 +45,7 @@ $(TILE_DIR)/5_1_cts.inputs: flow/cts.tcl flow/backend_common.tcl flow/platform.t
 $(TILE_DIR)/5_2_global.inputs: STAGE_SETTINGS = $(TILE_HOLD_MARGIN) $(TILE_ROUTE_SETUP_FLOOR)
 $(TILE_DIR)/5_2_global.inputs: flow/route.tcl flow/backend_common.tcl flow/platform.tcl $(TILE_SDC) $(TILE_DIR)/5_1_cts.odb
 $(TILE_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(TILE_ROUTE_LAYERS)
-$(TILE_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(TILE_DIR)/5_2_global.odb
+$(TILE_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/layout_common.tcl flow/platform.tcl $(TILE_DIR)/5_2_global.odb
 $(TILE_DIR)/6_final.inputs: flow/finish.tcl flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl flow/layout_picture.py $(TILE_SDC) \
   $(TILE_DIR)/5_2_route.odb
 $(TILE_DIR)/6_eco.inputs: STAGE_SETTINGS = $(TILE_ECO_HOLD_TARGET) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_GUARD) \

@@ -61,7 +61,7 @@ $(CLUSTER_DIR)/5_2_global.inputs: STAGE_SETTINGS = $(CLUSTER_SETUP_MARGIN) $(CLU
 $(CLUSTER_DIR)/5_2_global.inputs: flow/cluster_route.tcl flow/cluster_tile_clock.tcl flow/backend_common.tcl flow/platform.tcl $(CLUSTER_SDC) \
   $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_1_cts.odb
 $(CLUSTER_DIR)/5_2_route.inputs: STAGE_SETTINGS = $(CLUSTER_ROUTE_LAYERS)
-$(CLUSTER_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/platform.tcl $(CLUSTER_DIR)/5_2_global.odb
+$(CLUSTER_DIR)/5_2_route.inputs: flow/detail_route.tcl flow/layout_common.tcl flow/platform.tcl $(CLUSTER_DIR)/5_2_global.odb
 $(CLUSTER_DIR)/6_final.inputs: STAGE_SETTINGS = $(CLUSTER_TILE_VIEWS)
 $(CLUSTER_DIR)/6_final.inputs: flow/finish.tcl flow/cluster_tile_clock.tcl flow/cluster_final_image.tcl \
   flow/backend_common.tcl flow/layout_common.tcl flow/platform.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIBS) $(CLUSTER_DIR)/5_2_route.odb

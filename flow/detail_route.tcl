@@ -2,6 +2,7 @@
 # before and after it and a check that every signal net has wires.
 
 source flow/platform.tcl
+source flow/layout_common.tcl
 set out $::env(OUT)
 set reports $out/reports
 file mkdir $reports
@@ -19,19 +20,7 @@ set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 
-# Every signal net with more than one pin must have wires
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-}
+check_routed_nets
 report_design_area
 
 write_db $out/5_2_route.odb

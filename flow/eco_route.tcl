@@ -19,19 +19,7 @@ if {$violations > 0} {
   error "$violations routing violations after the ECO's route"
 }
 
-# Every signal net with more than one pin must have wires
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-}
+check_routed_nets
 
 place_fill
 write_db $out/6_eco_routed.odb

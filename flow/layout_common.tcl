@@ -1,4 +1,4 @@
-# Fill and extraction steps of the routed layout, shared by the final and ECO stages
+# Steps of the routed layout, shared by the route, final and ECO stages
 
 # Fill
 # Every gap left in the rows takes a decap or filler cell, widest first, so
@@ -24,4 +24,20 @@ proc extract_layout {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
+}
+
+# Every signal net with more than one pin must have wires
+proc check_routed_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
+  }
 }

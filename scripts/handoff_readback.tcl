@@ -2,17 +2,11 @@
 #   sta -no_splash -exit scripts/handoff_readback.tcl
 # scripts/handoff_readback.py runs it and judges its lines.
 
-foreach name {READBACK_LEVEL READBACK_CORNER READBACK_NETLIST READBACK_SPEF READBACK_SDC PLATFORM_DIR} {
-  if {![info exists ::env($name)]} {
-    puts "readback error $name is not set"
-    exit 1
-  }
-}
-set level $::env(READBACK_LEVEL)
-set corner $::env(READBACK_CORNER)
-
 source scripts/sta_common.tcl
 set failure_prefix "readback error"
+require_env {READBACK_LEVEL READBACK_CORNER READBACK_NETLIST READBACK_SPEF READBACK_SDC PLATFORM_DIR}
+set level $::env(READBACK_LEVEL)
+set corner $::env(READBACK_CORNER)
 
 proc warnings {text} {
   foreach line [split $text "\n"] {

@@ -10,18 +10,12 @@
 # timer: each budget then names the register clock pin that it counts from,
 # and the file stands alone.
 
-foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_OUT PLATFORM_DIR} {
-  if {![info exists ::env($name)]} {
-    puts "handoff sdc: FAIL, $name is not set"
-    exit 1
-  }
-}
+source scripts/sta_common.tcl
+set failure_prefix "handoff sdc: FAIL,"
+require_env {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_OUT PLATFORM_DIR}
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner SS
-
-source scripts/sta_common.tcl
-set failure_prefix "handoff sdc: FAIL,"
 suppress_msg 1212
 suppress_msg 1111
 foreach path [kit_liberty_files $::env(PLATFORM_DIR) $corner] {

@@ -30,3 +30,13 @@ proc captured {script} {
   }
   return $text
 }
+
+# Each environment variable named must be set
+proc require_env {names} {
+  foreach name $names {
+    if {![info exists ::env($name)]} {
+      puts "$::failure_prefix $name is not set"
+      exit 1
+    }
+  }
+}
