@@ -165,7 +165,7 @@ own-checks-4: the own checks on that sign-off's output
 ------------------------------------------------------
 
 ``make -j4 -k own-checks OWN_FROM=signoff`` on the netlists and parasitics
-that tile-signoff-7 and cluster-signoff-7 wrote, 16:43 to 17:15:
+that tile-signoff-7 and cluster-signoff-7 wrote, 16:43 to 17:08:
 
 ==================================  =========================================
 check                               result

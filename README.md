@@ -62,7 +62,9 @@ the floorplan and scan targets with `scripts/check_floorplan.py`. The shift
 simulation, the four-state simulation and the floorplan check are each shown
 failing on a broken input. The cluster's goals, which now include its
 outline, need a layout and are judged by the whole sign-off only. CI took
-10 minutes 53 seconds on a clean clone of 8a4e868 with an empty HOME.
+21 minutes 37 seconds on a clean clone of aa6ef37 with an empty HOME, at a
+lowered priority beside a cluster route (10 minutes 27 seconds on 17c8017
+on a quieter machine).
 
 ## Release
 
