@@ -169,12 +169,12 @@ reading itself. Each fix below names the run or test that covers it.
        its pins and wire. Global-route repair works 25% below the slew
        limit, and the ECO repairs slew, capacitance and fanout on the
        extracted layout with incremental routing.
-     - electrical passes in cluster-signoff-3 to -7. On release-1's
+     - electrical passes in cluster-signoff-3 to -8. On release-1's
        cluster the ECO repaired 4 slew misses and, since commit 4183331,
        98 hold misses with 176 delay buffers, but its route in the same
        session broke the layout rules (cluster-signoff-7); the ECO now
        routes a repaired layout from the guides in a session of its own
-       (release-1, commit df12ace)
+       (commit df12ace), and cluster-signoff-8 passes
    * - RD-3
      - high
      - The stock register tree spread one stop's registers over 50 ps and
@@ -253,7 +253,8 @@ cluster gave three more cases. Each names the run that found it.
        is routed, filled, written and extracted in a session of its own
        (``flow/eco_route.tcl``); the swaps follow in another (commit
        df12ace).
-     - release-1's cluster with the ECO at df12ace (runs/release-1.rst)
+     - release-1's cluster with the ECO at df12ace: 0 router violations,
+       SIGNOFF PASS (cluster-signoff-8)
    * - RR-3
      - medium
      - Flat timing read the SDC's port budgets from a mean clock arrival

@@ -974,11 +974,11 @@ Final sizes and margins
 
 The figures below come from the release run (release-1 at 06af499,
 runs/release-1.rst). The tile is its layout and whole sign-off
-(tile-signoff-7, SIGNOFF PASS). The cluster is its layout after the ECO at
-2c366bb, whose sign-off (cluster-signoff-7) passed timing, clocks, IR drop
-and LVS but failed routing and DRC, since that ECO's route broke the
-layout rules. The column for cluster-route-5 (cluster-signoff-6) is the
-previous session's.
+(tile-signoff-7, SIGNOFF PASS). The cluster is its layout with the ECO at
+df12ace and that layout's whole sign-off (cluster-signoff-8, SIGNOFF PASS);
+its ring skew is flat timing's on the same placement and trees with the
+ECO at 2c366bb (own-checks-4). The column for cluster-route-5
+(cluster-signoff-6) is the previous session's.
 
 ======================================  ===================  ===================  ===================
 figure                                  tile                 cluster, release-1   cluster-route-5
@@ -992,14 +992,14 @@ channels between tiles                  -                    2.064 um           
 clock insertion at SS                   214.0 ps mean        422.5 ps             423.0 ps
 clock skew at SS                        45.3 ps              123.3 ps             110.9 ps
 setup WNS at SS, func                   +10.7 ps             +6.6 ps              +15.5 ps
-setup WNS at TT and FF, func            +180.4, +266.8 ps    +153.5, +218.9 ps    not read
+setup WNS at TT and FF, func            +180.4, +266.8 ps    +156.7, +222.7 ps    not read
 hold WNS at FF, TT and SS               +4.8, +13.1, +16.8   +3.9, +18.6, +21.4   +2.0, +18.1, not read
 setup WNS at SS, scan_shift             +6,400 ps            +4,657 ps            not read
 IR drop                                 0.17%                1.03%                1.00%
 power on the workload at TT             2.01 mW              41.6 mW              41.5 mW
 ring skew by flat timing                -                    28.5 SS, 29.9 TT,    32.8 SS, 38.2 FF
                                                              33.1 FF
-layout rules                            clean                11,418 markers       clean
+layout rules                            clean                clean                clean
 ======================================  ===================  ===================  ===================
 
 The clock figures are sign-off's over each level's own registers; the

@@ -371,3 +371,14 @@ clocks, so their hold figures are for information only.
      -
      - ring skew 28.5, 29.9, 33.1 ps
      - release-1.rst
+   * - cluster-signoff-8
+     - df12ace
+     - rxbf_cluster
+     - ECO with hold buffers and a route from the guides on release-1's layout, whole sign-off SIGNOFF PASS
+     - +6.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2,269.0 beside the tiles
+     - release-1.rst

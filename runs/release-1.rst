@@ -191,3 +191,67 @@ capture registers: the tile's clock is early. The balance leaves a tile up
 to 12.5 ps early at global route, and the ECO's trim only swaps the
 flavours of the delay buffers already in front of a tile; tile 1 stood
 9.3 ps early at FF in the flow's own figure before the ECO.
+
+A fresh route of the ECO's layout (trial at 7ff48f5)
+----------------------------------------------------
+
+``flow/eco_route.tcl`` as first written read the layout that the ECO at
+2c366bb wrote, to route it again in a session of its own and write it
+before extracting it. On release-1's cluster the router stopped with
+``checkConnectivity break, net smp_data[1]`` and a segmentation fault
+(exit 139) about eight minutes in. That route was given up.
+
+The cluster's ECO at df12ace: cluster-signoff-8
+-----------------------------------------------
+
+At df12ace the ECO no longer routes in its own session: once its repair
+has changed the layout, every signal net loses its wires and keeps its
+guides, ``flow/eco_route.tcl`` routes the layout from the guides in a
+session of its own as the route stage does, fills it, writes it and only
+then extracts it, and ``flow/eco_timing.tcl`` runs again on that layout
+for the clock trims and the swaps. It ran on release-1's ``6_final.odb``
+with make's command for the stage, on 14 threads, from 16:54 to 17:17:
+
+==============================  ============================================
+step                            result
+==============================  ============================================
+before                          setup -1.9 ps at SS, hold -25.4 ps at FF; 4 slew misses
+repair                          1 buffer for slew; 98 hold endpoints, 176 hold buffers; 353 nets changed
+route from the guides           every signal net; 0 violations after detailed routing (about 20 minutes)
+extracted, second session       setup +6.6 ps, hold +2.9 ps; no slew, capacitance or fanout miss
+tile clock trim                 5 swaps
+port register trim              11 swaps; hold +3.9 ps
+threshold swaps                 none needed
+==============================  ============================================
+
+The cluster's GDS and views followed with make's commands, and then its
+whole sign-off, ``signoff run signoff/rxbf_cluster.toml -j 12 --record``
+at 0559d55 (whose pending list no longer holds the clock slew row), 17:18
+to 17:38: **SIGNOFF PASS rxbf_cluster**, 28 checks passed; not applicable:
+lock, frozen, antenna, rebuilt, faults, record (written). ``levels``
+passes on tile-signoff-7.
+
+==============================  ==========================
+figure                          value
+==============================  ==========================
+setup slack, SS / TT / FF       +6.6 / +156.7 / +222.7 ps
+hold slack, SS / TT / FF        +21.4 / +18.6 / +3.9 ps
+setup slack, scan shift, SS     +4,657 ps
+clock insertion, SS             422.5 ps, skew 123.3 ps
+``cfg_clk`` insertion, SS       65.7 ps
+port skew                       45.7 ps
+clock slew (worst)              58.3 ps
+placed cells of the top         16,205 (11,599 logic cells; 265,839 logic cells at both levels)
+cell area, utilization          2,269.0 um2 beside the tiles, 89.2%
+die                             76,788 um2
+wire length, vias               179,819 um, 166,302
+IR drop                         1.03% (7.18 mV)
+power on the workload, TT       41.6 mW (32.1 mW in the 16 tiles)
+router and DRC markers          0 and 0
+==============================  ==========================
+
+Both levels are so signed off on one build: the tile and the cluster's
+stages to its filled layout from release-1 at 06af499, the cluster's ECO
+at df12ace. They are not signed off in one run: the run from an empty
+build stopped in the cluster's ECO, and the ECO that passed ran from a
+later commit on that run's layout.

@@ -10,42 +10,45 @@ four beams per frame, one beam every 16 cycles at full rate.
 
 ![cluster after routing](runs/release-1.png)
 
-The release run (release-1, commit 06af499) started `make signoff` from a
-clean checkout with an empty build. The tile came through to SIGNOFF PASS
-(tile-signoff-7). The cluster came through to its filled, extracted layout,
-where hold missed by 25.4 ps at FF, more than the ECO's threshold swaps can
-mend, and the run was stopped in the cluster's ECO. The ECO then gained
-delay buffers for hold and ran on that layout (commit 2c366bb): timing,
-clocks, IR drop and LVS passed in its sign-off (cluster-signoff-7), but its
-route broke the spacing rules, and flow/eco_route.tcl was added to route
-such a layout again in a session of its own (commit 7ff48f5). So the
-design is not yet signed off at both levels in one run. What stands is in
-`Open` below and in `signoff/pending`, each with its figure and run.
+Both levels are signed off on one build, with SIGNOFF PASS from the
+installed `signoff` command: the tile (tile-signoff-7) and the cluster
+(cluster-signoff-8). The build is the release run (release-1): `make
+signoff` from a clean checkout at 06af499 with an empty build, which took
+the tile through its sign-off and the cluster to its filled layout. There
+the extracted cluster missed hold by 25.4 ps at FF, more than the ECO's
+threshold swaps can mend, and the run was stopped in the cluster's ECO.
+The ECO gained delay buffers for hold and a route of its own from the
+guides, and at df12ace it ran on that layout with make's command for the
+stage; the cluster's GDS, views and whole sign-off followed. So the design
+is signed off, but not in one run from an empty build, and the ring skew
+misses its 30 ps at FF by flat timing (33.1 ps on tile 1). What stands is
+in `Open` below and in `signoff/pending`, each with its figure and run.
 
 ## Targets
 
 Tile figures from tile-signoff-7 (release-1, 06af499). Cluster figures
-from cluster-signoff-7: release-1's cluster with the ECO at 2c366bb. Flat
-figures from own-checks-4 on the same netlists and parasitics.
+from cluster-signoff-8 (release-1's cluster with the ECO at df12ace). Flat
+and own-check figures from own-checks-4, on the same placement and clock
+trees with the ECO at 2c366bb.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.6 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-7 06af499, cluster-signoff-7 2c366bb |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-7, cluster-signoff-7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.6 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-7, cluster-signoff-8 |
 | tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-7 06af499 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,205 placed | cluster-signoff-7 2c366bb |
-| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,205) | cluster-signoff-7 2c366bb |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7, cluster-signoff-7 |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,205 placed | cluster-signoff-8 df12ace |
+| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,205) | cluster-signoff-8 df12ace |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7, cluster-signoff-8 |
 | tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-1 06af499 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes (cluster 9 chains, 0 mismatches) | own-checks-4 2c366bb |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-4 2c366bb |
 | channels between tiles | at most 8 um | 2.064 um | own-checks-4 |
 | SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-4 |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh | release-1 06af499 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7, cluster-signoff-7 |
-| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS (tile 12), by flat timing | own-checks-4 2c366bb |
-| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-7 |
-| layout rules | no violation | tile 0; cluster after the ECO at 2c366bb: 202 router violations and 11,418 sign-off markers, most of them min-area for want of the router's patches | tile-signoff-7, cluster-signoff-7 |
-| sign-off | SIGNOFF PASS at both levels in one run | tile PASS; cluster FAIL on routing and DRC (and on a pending row that no longer fails) | tile-signoff-7 06af499, cluster-signoff-7 2c366bb |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-1 06af499 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7, cluster-signoff-8 |
+| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1): not met at FF | own-checks-4 2c366bb |
+| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-8 |
+| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-7, cluster-signoff-8 |
+| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on one build; not in one run | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
 
 ## Test
 
@@ -84,10 +87,14 @@ synthesis to the tile's placement in 3 minutes, its detailed route in 74
 minutes on 6 threads beside other work, the tile's views at 14:17 (1 hour
 24 minutes in) and its sign-off in 16 minutes beside the cluster. The
 cluster reached its filled layout in 44 minutes more (detailed route 32
-minutes on 8 threads). Its ECO stopped the run: see the note at the top.
-A second run from an empty build at 4183331 was stopped in the tile's
+minutes on 8 threads), and its ECO stopped the run. The ECO at df12ace
+then took 23 minutes on 14 threads on that layout (its route from the
+guides about 20), and the cluster's sign-off 20 minutes on 12 cores. A
+second run from an empty build at 4183331 was stopped in the tile's
 detailed route to leave the cores to the ECO. No run has yet gone from an
-empty build to SIGNOFF PASS at both levels, and no release is tagged.
+empty build to SIGNOFF PASS at both levels, so no release is tagged: a
+clean checkout of a tag must rebuild every view with `make signoff`, and
+that has not been shown for the flow as it now stands.
 
     make handoff
 
@@ -153,29 +160,36 @@ installed.
 
 - The decisive run. release-1 went from an empty build at 06af499 to the
   tile's SIGNOFF PASS and the cluster's filled layout; the cluster's ECO
-  stopped it. No run has yet gone from an empty build to SIGNOFF PASS at
-  both levels.
+  stopped it, and the cluster passed with the ECO at df12ace on that
+  layout (cluster-signoff-8). One run of `make signoff` from an empty build
+  at the current commit, about three and a half hours, is the next step.
 - The cluster's hold after extraction: -25.4 ps at FF on release-1 where
   global route read +15.0 ps, on paths from the beam output registers into
   the output FIFO. The clock of each FIFO entry's gate runs through a
   BUFx12f that the tree's clock net repair put on a long wire (57.9 ps),
   and the gate then takes 59.1 ps; the estimate at global route missed
-  some 40 ps of it. The ECO now repairs such misses with delay buffers (176
-  on release-1's layout, after which hold read +3.9 ps), but needs a route
-  for them: see the next item. The cause, the long clock wire to the entry
-  gates, is not yet treated before routing.
+  some 40 ps of it. The ECO mends it with delay buffers (176, hold +3.9 ps
+  in cluster-signoff-8) and a route of the whole cluster from its guides;
+  the long clock wire itself is not yet treated before routing.
 - The ECO's route. On release-1's cluster, routing the changed nets in the
   ECO's session stopped on DRT-1231, a second route in the same session
   left 202 violations, extraction in that session dropped the router's
-  min-area patches (sign-off counted 11,418 markers in cluster-signoff-7),
-  and a fresh route of that layout crashed. The ECO now routes a repaired
-  layout from the guides in a session of its own and swaps in another
-  (commit df12ace); see runs/release-1.rst for how far that went.
-- Ring skew: 28.5 ps at SS and 29.9 ps at TT by flat timing on release-1's
-  cluster after the ECO at 2c366bb (own-checks-4), within the 30 ps, where
-  cluster-route-5 read 32.8 and 32.6 ps. The tile's `ring_inject` register
-  is now clocked with the other ring port registers (their spread fell
-  from 23.3 to 4.9 ps at SS). The margin is small: tile 12 reads 28.5 ps.
+  min-area patches (11,418 markers in cluster-signoff-7), and a fresh
+  route of that layout crashed. The ECO now routes a repaired layout from
+  the guides in a session of its own and swaps in another (df12ace): 0
+  violations and SIGNOFF PASS on release-1's cluster.
+- Ring skew (`signoff/pending`): 28.5 ps at SS, 29.9 ps at TT and 33.1 ps
+  at FF by flat timing on release-1's cluster after the ECO at 2c366bb
+  (own-checks-4), against 30 ps; cluster-route-5 read 32.8, 32.6 and
+  38.2 ps. Four attempts: the tile branch balanced to the middle of the
+  view's clock path (cluster-route-2, 88.5 ps), stop trees with the tiles
+  balanced to their ring port registers (cluster-route-4, 61.8 ps), the
+  same on corrected views (cluster-route-5), and the tile's `ring_inject`
+  register clocked with the other ring port registers, whose spread fell
+  from 23.3 to 4.9 ps at SS (release-1). What limits it now: global route
+  leaves a tile up to 12.5 ps early, the ECO's trim only swaps the flavours
+  of the delay buffers already in front of a tile, and tile 1 is early at
+  FF.
 - Flat timing counted the SDC's port budgets from a mean clock arrival
   over the tiles' registers as well, and read setup -10.9 ps at SS on
   `beam_ready`; it now takes sign-off's reference register and reads
@@ -188,5 +202,4 @@ installed.
   cluster holds about 315,000 placed cells rather than 415,000.
 - The tree and route stages of the two levels still repeat their repair
   steps (`duplicates`).
-- No release is tagged and the hand-off views in `build/handoff/` were last
-  built from cluster-route-5 (runs/own-checks-3.rst).
+- No release is tagged (see Release).
