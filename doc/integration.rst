@@ -51,16 +51,17 @@ them in ``build/handoff/``.
        netlists. The kit has one set of extraction rules, so one file serves
        every corner.
    * - SDC
-     - functional and scan shift modes of each level, written by the
-       timer (``scripts/handoff_sdc.tcl``) from the project's SDC on the
-       final netlist and parasitics at SS. The project's SDC counts each
-       port budget from the register whose clock arrival lies nearest the
-       mean, found on the layout by the sign-off command's ``sdc.tcl``. The
-       written file names that register's clock pin in each
-       ``-reference_pin`` and sources nothing. The pin is the one nearest
-       the mean at SS, so at TT and FF the budgets count from an arrival
-       a few picoseconds off the mean; the read-back gives the slacks at
-       each corner.
+     - functional and scan shift modes of each level, one file a corner
+       (``rxbf_cluster.func.SS.sdc`` and so on), written by the timer
+       (``scripts/handoff_sdc.tcl``) from the project's SDC on the final
+       netlist and parasitics with that corner's cells. The project's SDC
+       counts each port budget from the register whose clock arrival lies
+       nearest the mean, found on the layout by the sign-off command's
+       ``sdc.tcl`` one corner a session. The written file names that
+       register's clock pin in each ``-reference_pin`` and sources
+       nothing. One file for all corners would not do: with the register
+       of SS, the inputs read hold -6.7 ps at FF where sign-off reads
+       +3.9 ps.
    * - read-back
      - ``readback/rxbf_tile.txt`` and ``readback/rxbf_cluster.txt``: each
        view read again in fresh KLayout and OpenSTA sessions by
@@ -169,18 +170,18 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin
-(cluster-route-5, in ps, rise):
+(release-1's cluster with the ECO at df12ace, in ps, rise):
 
 =========  =================  =================  =================
 clock      SS min / max       TT min / max       FF min / max
 =========  =================  =================  =================
-``clk``    322.3 / 234.4      253.5 / 187.2      213.8 / 161.0
-``cfg_clk`` 47.1 / 53.5       36.2 / 41.0        30.0 / 34.2
+``clk``    329.6 / 262.2      258.0 / 205.0      217.8 / 172.9
+``cfg_clk`` 44.6 / 50.9       34.1 / 38.8        28.0 / 32.2
 =========  =================  =================  =================
 
-For ``clk`` the view's minimum exceeds its maximum, which we have not
+For ``clk`` the view's minimum exceeds its maximum, which is not
 explained; sign-off measures the mean insertion over the top's registers at
-423.0 ps at SS (cluster-signoff-6). The port budgets below count from the
+422.5 ps at SS (cluster-signoff-8). The port budgets below count from the
 mean arrival at the registers, so the SoC clock tree should allow for it.
 
 .. list-table::

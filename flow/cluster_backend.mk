@@ -131,8 +131,8 @@ $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef: $(CLUSTER_DIR)/views_final.inputs
 
 # Everything that chip integration takes, in one folder
 # The parasitics are the ECO's, which match the netlists after the ECO. The
-# SDCs are the timer's rendering of each mode on the final netlist, with the
-# port budgets resolved to a register clock pin. The pin order comes from the
+# SDCs are the timer's rendering of each mode and corner on the final
+# netlist, with the port budgets resolved to a register clock pin. The pin order comes from the
 # final cluster layout, and every view is then read
 # back in fresh KLayout and OpenSTA sessions, whose reports stay beside them.
 HANDOFF_DIR = build/handoff
@@ -151,10 +151,12 @@ handoff: $(CLUSTER_VIEWS_FINAL)/rxbf_cluster.lef $(CLUSTER_DIR)/6_final.gds $(CL
 	cp $(TILE_VIEWS_FINAL)/rxbf_tile.lef $(TILE_VIEWS_FINAL)/rxbf_tile_*.lib $(HANDOFF_DIR)/
 	for level in rxbf_tile rxbf_cluster; do \
 	  for mode in func scan_shift; do \
-	    env HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level.v \
-	      HANDOFF_SPEF=$(HANDOFF_DIR)/$$level.spef HANDOFF_OUT=$(HANDOFF_DIR)/$$level.$$mode.sdc \
-	      $$([ $$level = rxbf_cluster ] && echo HANDOFF_BLOCK_LIBERTY=$(HANDOFF_DIR)/rxbf_tile_SS.lib) \
-	      PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_splash -exit scripts/handoff_sdc.tcl || exit 1; \
+	    for corner in SS TT FF; do \
+	      env HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level.v \
+	        HANDOFF_SPEF=$(HANDOFF_DIR)/$$level.spef HANDOFF_OUT=$(HANDOFF_DIR)/$$level.$$mode.$$corner.sdc \
+	        $$([ $$level = rxbf_cluster ] && echo HANDOFF_BLOCK_LIBERTY=$(HANDOFF_DIR)/rxbf_tile_$$corner.lib) \
+	        PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_splash -exit scripts/handoff_sdc.tcl || exit 1; \
+	    done; \
 	  done; \
 	done
 	$(CLUSTER_PYTHON) flow/pin_order.py $(CLUSTER_DIR)/6_eco.odb $(HANDOFF_DIR)/rxbf_cluster_pins.csv

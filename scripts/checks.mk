@@ -124,31 +124,31 @@ floorplan-cluster:
 
 # Flat timing of both levels, every mode and corner
 # The port budgets count from the register nearest the mean clock arrival,
-# which sign-off finds among the top's registers, the tiles being views.
-# Read flat, the project SDC would take the mean over the tiles' registers
-# as well, some 50 ps later on release-1, so each mode's SDC is first
-# written with sign-off's reference register (scripts/handoff_sdc.tcl, at
-# SS) and flat timing reads that.
+# which sign-off finds among the top's registers, the tiles being views,
+# one corner a session. Read flat, the project SDC would take the mean over
+# the tiles' registers as well, some 50 ps later on release-1, so each
+# mode's SDC is first written for the corner with sign-off's reference
+# register (scripts/handoff_sdc.tcl) and flat timing reads that.
 flat-timing: $(OWN_PLACED)
 	@mkdir -p $(OWN_DIR)/flat_timing
 	@failed=0; \
 	for mode in $(OWN_MODES); do \
-	  cluster_spef='$(OWN_CLUSTER_SPEF)'; \
-	  tile_view='$(OWN_TILE_VIEW)'; \
-	  env HANDOFF_LEVEL=rxbf_cluster HANDOFF_MODE=$$mode HANDOFF_NETLIST=$(OWN_CLUSTER_NETLIST) \
-	    HANDOFF_SPEF=$${cluster_spef//CORNER/SS} HANDOFF_BLOCK_LIBERTY=$${tile_view//CORNER/SS} \
-	    HANDOFF_OUT=$(OWN_DIR)/flat_timing/rxbf_cluster.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(OWN_STA) scripts/handoff_sdc.tcl > $(OWN_DIR)/flat_timing/sdc_$$mode.log 2>&1 \
-	    || { failed=1; tail -3 $(OWN_DIR)/flat_timing/sdc_$$mode.log; continue; }; \
-	  tail -1 $(OWN_DIR)/flat_timing/sdc_$$mode.log; \
 	  for corner in $(OWN_CORNERS); do \
 	    tile_spef='$(OWN_TILE_SPEF)'; \
 	    cluster_spef='$(OWN_CLUSTER_SPEF)'; \
+	    tile_view='$(OWN_TILE_VIEW)'; \
+	    sdc=$(OWN_DIR)/flat_timing/rxbf_cluster.$$mode.$$corner.sdc; \
 	    log=$(OWN_DIR)/flat_timing/$${mode}_$$corner.log; \
+	    env HANDOFF_LEVEL=rxbf_cluster HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_NETLIST=$(OWN_CLUSTER_NETLIST) HANDOFF_SPEF=$${cluster_spef//CORNER/$$corner} \
+	      HANDOFF_BLOCK_LIBERTY=$${tile_view//CORNER/$$corner} HANDOFF_OUT=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(OWN_STA) scripts/handoff_sdc.tcl > $$log.sdc 2>&1 \
+	      || { failed=1; tail -3 $$log.sdc; continue; }; \
+	    tail -1 $$log.sdc; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	      FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) FLAT_TILE_SPEF=$${tile_spef//CORNER/$$corner} \
 	      FLAT_CLUSTER_NETLIST=$(OWN_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$${cluster_spef//CORNER/$$corner} \
-	      FLAT_REPORT=$(OWN_DIR)/flat_timing/$${mode}_$$corner.rpt FLAT_SDC=$(OWN_DIR)/flat_timing/rxbf_cluster.$$mode.sdc \
+	      FLAT_REPORT=$(OWN_DIR)/flat_timing/$${mode}_$$corner.rpt FLAT_SDC=$$sdc \
 	      $(OWN_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    $(OWN_RESULTS) $$log; \
 	  done; \

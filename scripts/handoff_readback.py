@@ -68,7 +68,8 @@ views = {
 for corner in CORNERS:
     views[f"liberty {corner}"] = folder / f"{level}_{corner}.lib"
 for mode in MODES:
-    views[f"sdc {mode}"] = folder / f"{level}.{mode}.sdc"
+    for corner in CORNERS:
+        views[f"sdc {mode} {corner}"] = folder / f"{level}.{mode}.{corner}.sdc"
 if arguments.pins:
     views["pin order"] = folder / f"{level}_pins.csv"
 if arguments.block:
@@ -403,7 +404,7 @@ for corner in CORNERS:
     for mode in MODES:
         environment = dict(os.environ, READBACK_LEVEL=level, READBACK_CORNER=corner,
                            READBACK_NETLIST=str(views["netlist"]), READBACK_SPEF=str(views["spef"]),
-                           READBACK_SDC=str(views[f"sdc {mode}"]), PLATFORM_DIR=str(arguments.platform))
+                           READBACK_SDC=str(views[f"sdc {mode} {corner}"]), PLATFORM_DIR=str(arguments.platform))
         if mode == "func":
             environment["READBACK_LIBERTY"] = str(views[f"liberty {corner}"])
         if arguments.block:

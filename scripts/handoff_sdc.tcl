@@ -1,21 +1,24 @@
-# Hand-off SDC of one level and mode, with every port budget resolved
+# Hand-off SDC of one level, mode and corner, with every port budget resolved
 #   sta -no_splash -exit scripts/handoff_sdc.tcl
-#   (HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_OUT, PLATFORM_DIR,
-#    HANDOFF_BLOCK_LIBERTY at the cluster)
+#   (HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_CORNER, HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_OUT,
+#    PLATFORM_DIR, HANDOFF_BLOCK_LIBERTY at the cluster)
 #
 # The project's SDCs count each port budget from the register whose clock
 # arrival lies nearest the mean, which the sign-off command's sdc.tcl finds
-# on the layout. An SoC has no such script, so the constraints are read once
-# on the final netlist and parasitics at SS and written out again by the
-# timer: each budget then names the register clock pin that it counts from,
-# and the file stands alone.
+# on the layout, one corner a session as sign-off times it. An SoC has no
+# such script, so the constraints are read on the final netlist and
+# parasitics with the corner's cells and written out again by the timer:
+# each budget then names the register clock pin that it counts from, and
+# the file stands alone. One register for all corners would move the
+# budgets at TT and FF: with the register of SS, the cluster's inputs read
+# hold -6.7 ps at FF on release-1's cluster where sign-off reads +3.9 ps.
 
 source scripts/sta_common.tcl
 set failure_prefix "handoff sdc: FAIL,"
-require_env {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_OUT PLATFORM_DIR}
+require_env {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_CORNER HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_OUT PLATFORM_DIR}
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
-set corner SS
+set corner $::env(HANDOFF_CORNER)
 suppress_msg 1212
 suppress_msg 1111
 foreach path [kit_liberty_files $::env(PLATFORM_DIR) $corner] {
@@ -59,8 +62,8 @@ if {[regexp {sdc\.tcl|at_mean_arrival} $text]} {
 }
 set file [open $::env(HANDOFF_OUT) w]
 puts $file "# $level, mode $mode: written by scripts/handoff_sdc.tcl from constraints/$level.$mode.sdc"
-puts $file "# on the final netlist and parasitics at $corner. Each port budget counts from the clock"
+puts $file "# on the final netlist and parasitics at $corner, for timing at $corner. Each port budget counts from the clock"
 puts $file "# arrival at the register clock pin that it names (-reference_pin)."
 puts -nonewline $file $text
 close $file
-puts "handoff sdc $level $mode: [llength [regexp -all -inline -line {^set_(input|output)_delay} $text]] port delays, reference pins [lsort [lmap key $references {lindex [split $key ,] 1}]]"
+puts "handoff sdc $level $mode $corner: [llength [regexp -all -inline -line {^set_(input|output)_delay} $text]] port delays, reference pins [lsort [lmap key $references {lindex [split $key ,] 1}]]"
