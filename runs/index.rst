@@ -382,3 +382,14 @@ clocks, so their hold figures are for information only.
      - 0
      - 2,269.0 beside the tiles
      - release-1.rst
+   * - own-checks-5
+     - 0559d55, b2c983a
+     - both
+     - own checks on tile-signoff-7 and cluster-signoff-8; hand-off read-back of both levels PASS
+     - flat +6.6
+     -
+     - flat +1.6 at FF
+     -
+     -
+     - ring skew 28.5, 29.9, 33.1 ps
+     - release-1.rst

@@ -255,3 +255,52 @@ stages to its filled layout from release-1 at 06af499, the cluster's ECO
 at df12ace. They are not signed off in one run: the run from an empty
 build stopped in the cluster's ECO, and the ECO that passed ran from a
 later commit on that run's layout.
+
+Hand-off views
+--------------
+
+``make handoff`` at b2c983a on release-1's build (the tile's layout and
+the cluster's after the ECO at df12ace), with make told not to remake the
+views and layouts it gathers (``-o`` on each), 17:51 to 17:58. Every view
+was read back in fresh KLayout and OpenSTA sessions: both levels PASS.
+
+* Cluster: GDS and LEF agree on 210 pins and 402 shapes, the supply pins
+  ``VDD`` and ``VSS`` on M8 and M9, the LEF obstructs M1 to M9, the 16 tile
+  instances match the tile's own GDS and LEF, and the pin order has 324
+  rows (north 37, east 86, south 85, straps over the die 116).
+* Tile: 216 pins and 250 shapes in both, supply pins on M6.
+* OpenSTA read each level's netlist, Liberty and SPEF with the SDC of each
+  mode and corner, which the timer wrote with that corner's reference
+  register. Worst slack at the cluster's ports (ps)::
+
+     corner  mode          setup in  setup out   hold in  hold out
+     SS      func              11.9      308.3      39.7      73.8
+     TT      func             157.5      362.0      24.0      51.0
+     FF      func             223.8      391.7       4.2      35.3
+
+  and at the tile's: setup +10.7 ps at SS, hold +4.8 ps at FF, as
+  tile-signoff-7. A first gathering at 0559d55 with one SDC a mode,
+  written with the reference register of SS, read hold -6.7 ps at FF at
+  the cluster's inputs; hence one file a corner.
+
+own-checks-5: the own checks on cluster-signoff-8's output
+----------------------------------------------------------
+
+``make -j4 -k own-checks OWN_FROM=signoff`` at 0559d55 on the netlists and
+parasitics that tile-signoff-7 and cluster-signoff-8 wrote, 17:42 to 18:04, and
+``make flat-timing`` at b2c983a for FF, whose SDC is then written with
+FF's own reference register:
+
+==================================  =========================================
+check                               result
+==================================  =========================================
+SLVT share                          tile 1.05%, top 1.44%: PASS
+four-state simulation               PASS
+floorplans                          tile and cluster PASS
+scan shift                          tile and cluster PASS, every chain through both final netlists
+clock tree, sign-off's parasitics   PASS at SS, TT and FF, the figures of own-checks-4: top register tree 421.9 ps with 123.3 ps of skew at SS; tile pins within 21.0, 20.3 and 24.4 ps of their stops
+flat timing, func                   SS: setup +6.6, hold +20.0, ring skew 28.5 ps, PASS. TT: +167.3, +13.1, 29.9 ps, PASS. FF: setup +223.8, hold +1.6 ps (b2c983a; -6.7 ps at 0559d55 with the reference register of SS), ring skew 33.1 ps on tile 1: FAIL
+==================================  =========================================
+
+The ring skew is the same as on the layout of the ECO at 2c366bb, since
+the placement and the clock trees are the same.

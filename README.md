@@ -28,8 +28,8 @@ in `Open` below and in `signoff/pending`, each with its figure and run.
 
 Tile figures from tile-signoff-7 (release-1, 06af499). Cluster figures
 from cluster-signoff-8 (release-1's cluster with the ECO at df12ace). Flat
-and own-check figures from own-checks-4, on the same placement and clock
-trees with the ECO at 2c366bb.
+and own-check figures from own-checks-5 on the netlists and parasitics of
+those two sign-offs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -40,12 +40,12 @@ trees with the ECO at 2c366bb.
 | cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,205) | cluster-signoff-8 df12ace |
 | outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7, cluster-signoff-8 |
 | tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-1 06af499 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-4 2c366bb |
-| channels between tiles | at most 8 um | 2.064 um | own-checks-4 |
-| SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-4 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-5 |
+| channels between tiles | at most 8 um | 2.064 um | own-checks-5 |
+| SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-5 |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-1 06af499 |
 | static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7, cluster-signoff-8 |
-| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1): not met at FF | own-checks-4 2c366bb |
+| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1): not met at FF | own-checks-5 |
 | power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-8 |
 | layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-7, cluster-signoff-8 |
 | sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on one build; not in one run | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
@@ -101,10 +101,12 @@ that has not been shown for the flow as it now stands.
 gathers the views for chip integration in `build/handoff/`: both GDS, LEF
 abstracts with the cluster's supply pins on its M8 and M9 straps, the pin
 order (`flow/pin_order.py`), Liberty for SS, TT and FF, final netlists, the
-ECO's SPEF, and the SDC of each mode written by the timer with every port
-budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
+ECO's SPEF, and the SDC of each mode and corner written by the timer with
+every port budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
 reads every view back in fresh KLayout and OpenSTA sessions
 (`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
+It ran at b2c983a on release-1's build, the cluster with the ECO at df12ace,
+and both read-backs pass (runs/release-1.rst).
 
 Other targets:
 
@@ -179,8 +181,8 @@ installed.
   the guides in a session of its own and swaps in another (df12ace): 0
   violations and SIGNOFF PASS on release-1's cluster.
 - Ring skew (`signoff/pending`): 28.5 ps at SS, 29.9 ps at TT and 33.1 ps
-  at FF by flat timing on release-1's cluster after the ECO at 2c366bb
-  (own-checks-4), against 30 ps; cluster-route-5 read 32.8, 32.6 and
+  at FF by flat timing on the signed-off cluster (own-checks-5), against
+  30 ps; cluster-route-5 read 32.8, 32.6 and
   38.2 ps. Four attempts: the tile branch balanced to the middle of the
   view's clock path (cluster-route-2, 88.5 ps), stop trees with the tiles
   balanced to their ring port registers (cluster-route-4, 61.8 ps), the
