@@ -355,3 +355,23 @@ Weights, steps, offsets and the program can now be rewritten, and setting
 RUN starts the next run. A tile write made while the sequencer is not
 STOPPED is acknowledged with ``cfg_error``, changes nothing and is never
 applied later, so the host must repeat it after the stop.
+
+Open items at hand-off
+----------------------
+
+The views come from release-1's build (runs/release-1.rst): the tile as the
+release run built it, and the cluster with the ECO at df12ace on that run's
+layout. Both levels pass sign-off on it (tile-signoff-7, cluster-signoff-8).
+What stands:
+
+* Ring skew by flat timing: 28.5 ps at SS, 29.9 ps at TT and 33.1 ps at FF
+  against 30 ps, the miss between stop 0 and tile 1's capture registers
+  (own-checks-5). Sign-off times the tiles by their views and does not
+  see it. Flat hold is +1.6 ps at FF, flat setup +6.6 ps at SS.
+* The design is signed off on one build, not in one run from an empty
+  build: the release run stopped in the cluster's ECO, which passed from a
+  later commit on that run's layout.
+* The margins at FF are small: hold +3.9 ps at the cluster (+4.2 ps at its
+  inputs by the read-back of these views) and +4.8 ps in the tile.
+* For ``clk`` the cluster view's minimum clock tree path exceeds its
+  maximum (above).
