@@ -14,8 +14,18 @@ for hold and a fallback for the router's DRT-1231 (commits 4183331 and
 2c366bb), and it ran again on this run's filled cluster at 2c366bb, followed
 by the cluster's GDS, views, whole sign-off and the own checks, each with
 the command that make gives it (section "The cluster's ECO at 2c366bb"). A
-second run from an empty build at 4183331 started at 15:16 and was stopped
-at 15:54 in the tile's detailed route, to leave the cores to that ECO.
+second run from an empty build at 4183331 (release-2) started at 15:16 and
+was stopped at 15:54 in the tile's detailed route, to leave the cores to
+that ECO; it decided nothing and has no record of its own.
+
+Pictures: ``release-1-tile.png`` (the tile's final layout),
+``release-1.png`` (the cluster's filled layout before the ECO, from the
+final stage) and ``cluster-signoff-8.png`` (the cluster after the ECO at
+df12ace, the signed-off layout, drawn by ``flow/cluster_final_image.tcl``
+from its ``6_eco.odb``).
+
+.. image:: cluster-signoff-8.png
+   :width: 250
 
 What changed since cluster-route-5
 ----------------------------------

@@ -8,7 +8,7 @@ samples, each tile applies fine steering and apodization to its four
 channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
 four beams per frame, one beam every 16 cycles at full rate.
 
-![cluster after routing](runs/release-1.png)
+![signed-off cluster, release-1 with the ECO at df12ace](runs/cluster-signoff-8.png)
 
 Both levels are signed off on one build, with SIGNOFF PASS from the
 installed `signoff` command: the tile (tile-signoff-7) and the cluster
@@ -34,20 +34,20 @@ those two sign-offs.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.6 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-7, cluster-signoff-8 |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
 | tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-7 06af499 |
 | top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,205 placed | cluster-signoff-8 df12ace |
 | cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,205) | cluster-signoff-8 df12ace |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7, cluster-signoff-8 |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
 | tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-1 06af499 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-5 |
-| channels between tiles | at most 8 um | 2.064 um | own-checks-5 |
-| SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-5 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-5 0559d55 (FF flat at b2c983a) |
+| channels between tiles | at most 8 um | 2.064 um | own-checks-5 0559d55 (FF flat at b2c983a) |
+| SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-5 0559d55 (FF flat at b2c983a) |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-1 06af499 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7, cluster-signoff-8 |
-| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1): not met at FF | own-checks-5 |
-| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-8 |
-| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-7, cluster-signoff-8 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
+| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1): not met at FF | own-checks-5 0559d55 (FF flat at b2c983a) |
+| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-8 df12ace |
+| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
 | sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on one build; not in one run | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
 
 ## Test
