@@ -215,24 +215,52 @@ puts "FIGURE flat_hold_slack_ps [format %.1f $hold_ps]"
 # Ring paths
 # Each tile pin of the ring has a stop register on one side and a tile port
 # register on the other. The timer's worst path to each endpoint through the
-# pin gives the pair and their clock skew, with reconvergence pessimism
-# removed. The setup and hold skews of a pair differ by the 5% derate, so
-# their mean is the skew between the two registers' mean clock arrivals.
+# pin gives the pair. The ring skew of a pair is the difference between the
+# two registers' clock arrivals, each the mean of its latest and earliest
+# arrival. The late and early derates move these two by the same 5%, so
+# their mean is within 0.3 ps of the nominal one (the nominal latest and
+# earliest arrivals lie some 12 ps apart at FF). The timer's own clock skew
+# of a path is not used, because it carries the clock uncertainty of its
+# check (35 ps for setup, 8 ps for hold): the mean of a pair's setup and hold
+# skews lies 13.5 ps off the arrivals, towards a late launch. On release-1
+# at FF it read 33.1 ps for a pair whose arrivals differ by 24.5 ps.
 proc ring_skews {pins side} {
-  set found {}
+  # The pairs first: a property query while the path ends are held
+  # invalidates them, and sta stopped on an assertion in its edge table.
+  set pairs {}
   foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1000 \
                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set launch ""
     foreach pin [[$end path] pins] {
       if {[get_property $pin is_register_clock]} {
-        set launch [get_full_name [get_cells -of_objects $pin]]
+        set launch $pin
         break
       }
     }
-    set capture [get_full_name [get_cells -of_objects [$end pin]]]
-    dict set found [list $launch $capture] [expr {[$end clk_skew] * 1e12}]
+    if {$launch ne ""} {
+      lappend pairs $launch [get_cells -of_objects [$end pin]]
+    }
+  }
+  set found {}
+  foreach {launch capture} $pairs {
+    set capture_clock ""
+    foreach clock_pin [get_pins -of_objects $capture] {
+      if {[get_property $clock_pin is_register_clock]} {
+        set capture_clock $clock_pin
+      }
+    }
+    if {$capture_clock eq ""} {
+      continue
+    }
+    set skew [expr {[mean_clock_arrival $capture_clock] - [mean_clock_arrival $launch]}]
+    dict set found [list [get_full_name [get_cells -of_objects $launch]] [get_full_name $capture]] $skew
   }
   return $found
+}
+
+# Clock arrival in ps, the unit of the kit Liberty
+proc mean_clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
 proc tied_off {pin} {
@@ -291,10 +319,11 @@ for {set tile 0} {$tile < 16} {incr tile} {
         break
       }
       incr pairs
-      set mean_skew [expr {abs($skew + [dict get $hold $pair]) / 2.0}]
-      if {$mean_skew >= $tile_skew} {
-        set tile_skew $mean_skew
-        set tile_pair [format "%s to %s (setup %.1f, hold %.1f ps)" {*}$pair $skew [dict get $hold $pair]]
+      set pair_skew [expr {abs($skew)}]
+      if {$pair_skew >= $tile_skew} {
+        set tile_skew $pair_skew
+        set tile_pair [format "%s to %s (capture %s by %.1f ps)" {*}$pair \
+          [expr {$skew >= 0 ? "later" : "earlier"}] $pair_skew]
       }
     }
   }
