@@ -393,3 +393,80 @@ clocks, so their hold figures are for information only.
      -
      - ring skew 28.5, 29.9, 33.1 ps
      - release-1.rst
+   * - tile-signoff-8
+     - 5972396
+     - rxbf_tile
+     - release-3 from an empty build: GDS, views, whole sign-off SIGNOFF PASS (the same tile as release-1)
+     - +10.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,693.0
+     - release-3.rst
+   * - cluster-signoff-9
+     - 5972396
+     - rxbf_cluster
+     - release-3 in the same run: ECO with hold buffers and a route from the guides, whole sign-off SIGNOFF PASS (the same netlist as cluster-signoff-8)
+     - +6.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2,269.0 beside the tiles
+     - release-3.rst
+   * - own-checks-6
+     - 5972396
+     - both
+     - release-3's own checks on its sign-off outputs; flat timing FAIL at FF on the ring skew, a fault of the check
+     - flat +6.6
+     -
+     - flat +1.6 at FF
+     -
+     -
+     - ring skew 28.5, 29.9, 33.1 ps
+     - release-3.rst
+   * - own-checks-7
+     - ef9f1a8
+     - both
+     - flat timing, ring skew from the clock arrivals, on release-3's sign-off outputs: PASS
+     - flat +6.6
+     -
+     - flat +1.6 at FF
+     -
+     -
+     - ring skew 24.5, 23.8, 29.4 ps
+     - release-3.rst
+   * - tile-signoff-9
+     - ef9f1a8
+     - rxbf_tile
+     - release-4 from an empty build: GDS, views, whole sign-off SIGNOFF PASS (byte for byte release-3's tile)
+     - +10.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,693.0
+     - release-4.rst
+   * - cluster-signoff-10
+     - ef9f1a8
+     - rxbf_cluster
+     - release-4 in the same run: ECO with 171 hold buffers and a route from the guides, whole sign-off SIGNOFF PASS
+     - +6.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2,270.1 beside the tiles
+     - release-4.rst
+   * - own-checks-8
+     - ef9f1a8
+     - both
+     - release-4's own checks on its sign-off outputs: every check PASS; hand-off read-back of both levels PASS
+     - flat +6.7
+     -
+     - flat +3.3 at FF
+     -
+     -
+     - ring skew 23.6, 25.5, 28.2 ps
+     - release-4.rst

@@ -4,19 +4,19 @@ rxbf_cluster,bench_beam_interval_max_cycles,16
 rxbf_cluster,bench_cycles,8497
 rxbf_cluster,bench_steady_from_ns,5913.3
 rxbf_cluster,bench_steady_to_ns,9024.1
-rxbf_cluster,cell_area_um2,2269.04
+rxbf_cluster,cell_area_um2,2270.14
 rxbf_cluster,core_area_um2,76666.2
 rxbf_cluster,die_area_um2,76788
 rxbf_cluster,excepted_endpoints,340
 rxbf_cluster,exceptions,22
-rxbf_cluster,hold_slack_ns,0.003916
+rxbf_cluster,hold_slack_ns,0.003894
 rxbf_cluster,max_delays_ns,29.222
 rxbf_cluster,period_ns,1.111
-rxbf_cluster,power_mw,41.6303
-rxbf_cluster,setup_slack_ns,0.006635
+rxbf_cluster,power_mw,41.6291
+rxbf_cluster,setup_slack_ns,0.006724
 rxbf_cluster,synth_cells,12488
 rxbf_cluster,timed_endpoints,15486
-rxbf_cluster,wire_length_um,179819
+rxbf_cluster,wire_length_um,179783
 rxbf_tile,bench_beam_interval_cycles,16
 rxbf_tile,bench_beam_interval_max_cycles,16
 rxbf_tile,bench_cycles,8497

@@ -222,8 +222,9 @@ puts "FIGURE flat_hold_slack_ps [format %.1f $hold_ps]"
 # earliest arrivals lie some 12 ps apart at FF). The timer's own clock skew
 # of a path is not used, because it carries the clock uncertainty of its
 # check (35 ps for setup, 8 ps for hold): the mean of a pair's setup and hold
-# skews lies 13.5 ps off the arrivals, towards a late launch. On release-1
-# at FF it read 33.1 ps for a pair whose arrivals differ by 24.5 ps.
+# skews lies 13.5 ps above its value without the uncertainty, towards a
+# late launch. On release-1 at FF it read 33.1 ps (19.6 ps without the
+# uncertainty) for a pair whose clock arrivals differ by 26.0 ps.
 proc ring_skews {pins side} {
   # The pairs first: a property query while the path ends are held
   # invalidates them, and sta stopped on an assertion in its edge table.
