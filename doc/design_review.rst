@@ -93,11 +93,12 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
      - One balanced tree reaches every tile register, and the top's tree
        matches the tile's insertion delay.
      - the tile's port registers lie within 28.9 ps of its mean arrival
-       (tile-signoff-3, clocks check). At the top the own clock tree check
-       and flat timing across both final netlists measure the pairs, and
-       both still miss: tile pins against their stops up to 48.2 ps and
-       ring skew up to 88.5 ps at SS against 30 ps (cluster-signoff-1,
-       signoff/pending)
+       (tile-signoff-3, clocks check; 28.7 ps in tile-signoff-9). At the
+       top the own clock tree check and flat timing across both final
+       netlists measure the pairs: they missed at first (tile pins against
+       their stops up to 48.2 ps, ring skew up to 88.5 ps at SS,
+       cluster-signoff-1), and both pass in release-4 (tile pins within
+       24.0 ps, ring skew at most 28.2 ps, own-checks-8)
    * - DR-11
      - note
      - Real partials cannot saturate a beam, and the three-multiply product
@@ -184,11 +185,12 @@ reading itself. Each fix below names the run or test that covers it.
        arrival, and each tile pin is balanced against the middle of its
        ring port registers' arrivals, written beside the view, at the tree,
        at global route and by flavour swaps on the extracted layout.
-     - still open at FF: flat timing reads 61.8 ps on cluster-route-4,
-       32.8 ps at SS and 38.2 ps at FF on cluster-route-5, and 28.5 ps at
-       SS, 29.9 ps at TT and 33.1 ps at FF (tile 1) on release-1's cluster
-       after the tile's ``ring_inject`` register joined the other ring port
-       registers (own-checks-4, signoff/pending)
+     - flat timing read 61.8 ps on cluster-route-4 and 32.8 ps at SS and
+       38.2 ps at FF on cluster-route-5. With the tile's ``ring_inject``
+       register on the other ring port registers' clock and the skew read
+       from the clock arrivals (RR-4), release-4 reads 23.6 ps at SS,
+       25.5 ps at TT and 28.2 ps at FF (own-checks-8): met, with little
+       margin at FF (RR-5)
    * - RD-4
      - medium
      - The timing ECO read the SDC before the parasitics, so the port
@@ -219,8 +221,10 @@ reading itself. Each fix below names the run or test that covers it.
 Release run
 -----------
 
-The release run (release-1, runs/release-1.rst) and the work on its
-cluster gave three more cases. Each names the run that found it.
+The release runs (release-1, runs/release-1.rst, release-3,
+runs/release-3.rst, and release-4, runs/release-4.rst) and the work on
+their cluster gave five more cases.
+Each names the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +267,40 @@ cluster gave three more cases. Each names the run that found it.
      - ``make flat-timing`` writes each mode's SDC with sign-off's
        reference register and reads that (commit d4ed8e2).
      - flat setup +6.6 ps at SS on cluster-signoff-7's output, as sign-off
+   * - RR-4
+     - medium
+     - Flat timing took a ring pair's skew as the mean of the timer's setup
+       and hold clock skews. Those carry the check's clock uncertainty
+       (35 ps setup, 8 ps hold), so the mean lay 13.5 ps above its value
+       without the uncertainty, towards a late launch: on release-1's
+       signed-off layout at FF it read 33.1 ps (19.6 ps without the
+       uncertainty) for stop 0 to tile 1, whose clock arrivals are 26.0 ps
+       apart, and the same offset shrank the pairs whose launch is early,
+       such as tile 3's ``ring_out`` pairs.
+     - The skew of a pair is the difference of the two clock pins' mean
+       arrivals, the mean of the latest and the earliest (commit ef9f1a8).
+     - own-checks-7 on release-3's sign-off outputs at ef9f1a8: 24.5 ps at
+       SS, 23.8 ps at TT, 29.4 ps at FF (tile 3), where own-checks-6 read
+       28.5, 29.9 and 33.1 ps; release-4 (own-checks-8) 23.6, 25.5 and
+       28.2 ps; ``test_flat_timing.py`` still fails on the late clock of
+       tile 0 (362.6 ps at SS, on release-1's layout)
+   * - RR-5
+     - medium
+     - The cluster's back end balances each tile at FF with the fast
+       corner's earliest arrivals at the stops and the tile pin, but adds
+       the view's ring port figure, which the view stage takes from the
+       latest arrivals. Without any derate the tile's latest arrivals run
+       some 6% above its earliest (130.8 against 123.0 ps at a capture
+       register at FF), so the back end counts each tile about 6 ps late
+       at FF and leaves it early. By flat timing of release-1's signed-off
+       layout, the delay that would centre each tile between its stops is
+       +3.3 ps on average at SS and +7.7 ps at FF. Tile 3 needs +21.0 ps at
+       FF; after the ECO's flavour swaps on its one delay buffer the back
+       end itself still counted it 13 ps early at both corners.
+     - Not yet fixed. The view stage is to write the ring port figure for
+       the earliest arrivals too, so that each corner compares like with
+       like, and the ECO is to add a delay buffer in front of a tile that
+       extraction leaves early, where today it only swaps flavours.
+     - still open as a weakness: the worst ring skew passes the 30 ps with
+       little to spare, 28.2 ps at FF on tile 3 in release-4
+       (own-checks-8) and 29.4 ps on release-3's layout (own-checks-7)

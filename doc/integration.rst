@@ -170,18 +170,18 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin
-(release-1's cluster with the ECO at df12ace, in ps, rise):
+(release-4, the release run of 1.0, in ps, rise):
 
 =========  =================  =================  =================
 clock      SS min / max       TT min / max       FF min / max
 =========  =================  =================  =================
-``clk``    329.6 / 262.2      258.0 / 205.0      217.8 / 172.9
-``cfg_clk`` 44.6 / 50.9       34.1 / 38.8        28.0 / 32.2
+``clk``    333.0 / 260.9      260.8 / 203.8      220.3 / 171.8
+``cfg_clk`` 44.6 / 50.7       34.0 / 38.6        28.0 / 32.0
 =========  =================  =================  =================
 
 For ``clk`` the view's minimum exceeds its maximum, which is not
 explained; sign-off measures the mean insertion over the top's registers at
-422.5 ps at SS (cluster-signoff-8). The port budgets below count from the
+421.5 ps at SS (cluster-signoff-10). The port budgets below count from the
 mean arrival at the registers, so the SoC clock tree should allow for it.
 
 .. list-table::
@@ -279,9 +279,9 @@ the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
 own. On the workload at TT the cluster draws 41.6 mW, 32.1 mW of it in the
-tiles, and the static drop is 1.03% at the tile pins and the top's cells
-(cluster-signoff-7, release-1's layout with the ECO at 2c366bb), with 0.17%
-inside a tile (tile-signoff-7).
+tiles, and the static drop is 1.02% at the tile pins and the top's cells
+(cluster-signoff-10, release-4), with 0.17% inside a tile
+(tile-signoff-9).
 
 Programming
 -----------
@@ -359,19 +359,18 @@ applied later, so the host must repeat it after the stop.
 Open items at hand-off
 ----------------------
 
-The views come from release-1's build (runs/release-1.rst): the tile as the
-release run built it, and the cluster with the ECO at df12ace on that run's
-layout. Both levels pass sign-off on it (tile-signoff-7, cluster-signoff-8).
-What stands:
+The views come from release-4's build (runs/release-4.rst), the release
+run of 1.0: ``make signoff`` from an empty build at ef9f1a8, with SIGNOFF
+PASS at both levels (tile-signoff-9, cluster-signoff-10) and every own
+check passing (own-checks-8). Nothing stands on the pending list. What
+the integrator should still know:
 
-* Ring skew by flat timing: 28.5 ps at SS, 29.9 ps at TT and 33.1 ps at FF
-  against 30 ps, the miss between stop 0 and tile 1's capture registers
-  (own-checks-5). Sign-off times the tiles by their views and does not
-  see it. Flat hold is +1.6 ps at FF, flat setup +6.6 ps at SS.
-* The design is signed off on one build, not in one run from an empty
-  build: the release run stopped in the cluster's ECO, which passed from a
-  later commit on that run's layout.
-* The margins at FF are small: hold +3.9 ps at the cluster (+4.2 ps at its
-  inputs by the read-back of these views) and +4.8 ps in the tile.
+* Ring skew by flat timing: 23.6 ps at SS, 25.5 ps at TT and 28.2 ps at FF
+  against 30 ps, the worst between tile 3's ``ring_out`` registers and
+  stop 3 at FF (own-checks-8). Sign-off times the tiles by their views and
+  does not see it; the margin at FF is small.
+* The margins at FF are small: hold +3.9 ps at the cluster (+8.1 ps at
+  its inputs by the read-back of these views), +3.3 ps by flat timing, and
+  +4.8 ps in the tile.
 * For ``clk`` the cluster view's minimum clock tree path exceeds its
   maximum (above).

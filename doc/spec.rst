@@ -700,7 +700,10 @@ an early tile's own buffer at the tree stage, again at global route, where
 the stops come out some 12 ps later than the tree stage's estimate, and the
 ECO swaps their flavours on the extracted layout. A BUFx4 in the same
 flavours as the tile's own tree keeps the match at both corners. The ring
-skew is measured by flat timing in the own checks.
+skew is measured by flat timing in the own checks: for each ring path the
+timer's worst path through the tile pin gives the register pair, and the
+skew is the difference of the two clock pins' arrivals, each the mean of
+its latest and earliest arrival, without the clock uncertainty.
 
 Configuration clock
 ~~~~~~~~~~~~~~~~~~~
@@ -972,33 +975,34 @@ is repaired after the clock tree.
 Final sizes and margins
 -----------------------
 
-The figures below come from the release run (release-1 at 06af499,
-runs/release-1.rst). The tile is its layout and whole sign-off
-(tile-signoff-7, SIGNOFF PASS). The cluster is its layout with the ECO at
-df12ace and that layout's whole sign-off (cluster-signoff-8, SIGNOFF PASS);
-its ring skew is flat timing's on the same placement and trees with the
-ECO at 2c366bb (own-checks-4). The column for cluster-route-5
-(cluster-signoff-6) is the previous session's.
+The figures below come from the release run of release 1.0 (release-4 at
+ef9f1a8, runs/release-4.rst): ``make signoff`` from an empty build, with
+the tile's whole sign-off (tile-signoff-9), the cluster's
+(cluster-signoff-10), both SIGNOFF PASS, and the own checks on their
+outputs (own-checks-8). The column for release-1 is its cluster with the
+ECO at df12ace (cluster-signoff-8), with the ring skew as flat timing
+reads it since ef9f1a8 (own-checks-7, on release-3's outputs, which equal
+those figures); its tile is release-4's byte for byte.
 
 ======================================  ===================  ===================  ===================
-figure                                  tile                 cluster, release-1   cluster-route-5
+figure                                  tile                 cluster, release-4   cluster, release-1
 ======================================  ===================  ===================  ===================
 outline (um)                            90.936 x 45.36       194.928 x 393.930    194.928 x 393.930
 die area (um2)                          4,124.9              76,788               76,788
-placed cells                            18,694               16,205 of the top    15,975 of the top
-cell area (um2)                         2,693.0              2,269.0              2,253.0
-utilization                             67.3% (61.3% placed) 89.2% with the tiles 89.1% with the tiles
+placed cells                            18,694               16,220 of the top    16,205 of the top
+cell area (um2)                         2,693.0              2,270.1              2,269.0
+utilization                             67.3% (61.3% placed) 89.2% with the tiles 89.2% with the tiles
 channels between tiles                  -                    2.064 um             2.064 um
-clock insertion at SS                   214.0 ps mean        422.5 ps             423.0 ps
-clock skew at SS                        45.3 ps              123.3 ps             110.9 ps
-setup WNS at SS, func                   +10.7 ps             +6.6 ps              +15.5 ps
-setup WNS at TT and FF, func            +180.4, +266.8 ps    +156.7, +222.7 ps    not read
-hold WNS at FF, TT and SS               +4.8, +13.1, +16.8   +3.9, +18.6, +21.4   +2.0, +18.1, not read
-setup WNS at SS, scan_shift             +6,400 ps            +4,657 ps            not read
-IR drop                                 0.17%                1.03%                1.00%
-power on the workload at TT             2.01 mW              41.6 mW              41.5 mW
-ring skew by flat timing                -                    28.5 SS, 29.9 TT,    32.8 SS, 38.2 FF
-                                                             33.1 FF
+clock insertion at SS                   214.0 ps mean        421.5 ps             422.5 ps
+clock skew at SS                        45.3 ps              118.8 ps             123.3 ps
+setup WNS at SS, func                   +10.7 ps             +6.7 ps              +6.6 ps
+setup WNS at TT and FF, func            +180.4, +266.8 ps    +156.3, +221.4 ps    +156.7, +222.7 ps
+hold WNS at FF, TT and SS               +4.8, +13.1, +16.8   +3.9, +20.0, +26.1   +3.9, +18.6, +21.4
+setup WNS at SS, scan_shift             +6,400 ps            +4,660 ps            +4,657 ps
+IR drop                                 0.17%                1.02%                1.03%
+power on the workload at TT             2.01 mW              41.6 mW              41.6 mW
+ring skew by flat timing                -                    23.6 SS, 25.5 TT,    24.5 SS, 23.8 TT,
+                                                             28.2 FF              29.4 FF
 layout rules                            clean                clean                clean
 ======================================  ===================  ===================  ===================
 

@@ -8,47 +8,43 @@ samples, each tile applies fine steering and apodization to its four
 channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
 four beams per frame, one beam every 16 cycles at full rate.
 
-![signed-off cluster, release-1 with the ECO at df12ace](runs/cluster-signoff-8.png)
+![signed-off cluster, release-4 at ef9f1a8](runs/release-4.png)
 
-Both levels are signed off on one build, with SIGNOFF PASS from the
-installed `signoff` command: the tile (tile-signoff-7) and the cluster
-(cluster-signoff-8). The build is the release run (release-1): `make
-signoff` from a clean checkout at 06af499 with an empty build, which took
-the tile through its sign-off and the cluster to its filled layout. There
-the extracted cluster missed hold by 25.4 ps at FF, more than the ECO's
-threshold swaps can mend, and the run was stopped in the cluster's ECO.
-The ECO gained delay buffers for hold and a route of its own from the
-guides, and at df12ace it ran on that layout with make's command for the
-stage; the cluster's GDS, views and whole sign-off followed. So the design
-is signed off, but not in one run from an empty build, and the ring skew
-misses its 30 ps at FF by flat timing (33.1 ps on tile 1). What stands is
-in `Open` below and in `signoff/pending`, each with its figure and run.
+Both levels are signed off in one run: `make signoff` from a clean
+checkout at ef9f1a8 with an empty build (release-4, runs/release-4.rst)
+took the tile and the cluster to GDS, gave SIGNOFF PASS from the installed
+`signoff` command at both levels (tile-signoff-9, cluster-signoff-10), and
+then passed every one of the project's own checks (own-checks-8), the ring
+skew by flat timing included. The run before it, release-3 at 5972396,
+also passed both sign-offs; its only miss was flat timing's ring skew at
+FF, a fault of that check which ef9f1a8 mends (runs/release-3.rst). Release
+1.0 is release-4's design (see Release). What stays open is listed under
+`Open`.
 
 ## Targets
 
-Tile figures from tile-signoff-7 (release-1, 06af499). Cluster figures
-from cluster-signoff-8 (release-1's cluster with the ECO at df12ace). Flat
-and own-check figures from own-checks-5 on the netlists and parasitics of
-those two sign-offs.
+Figures from release-4 at ef9f1a8: the tile from tile-signoff-9, the
+cluster from cluster-signoff-10, flat and own-check figures from
+own-checks-8, all in that run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.6 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-7 06af499 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,205 placed | cluster-signoff-8 df12ace |
-| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,205) | cluster-signoff-8 df12ace |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
-| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-1 06af499 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-5 0559d55 (FF flat at b2c983a) |
-| channels between tiles | at most 8 um | 2.064 um | own-checks-5 0559d55 (FF flat at b2c983a) |
-| SLVT share | at most 35% at each level | tile 1.05%, top 1.44% | own-checks-5 0559d55 (FF flat at b2c983a) |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-1 06af499 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.03% on the planned bumps | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
-| ring skew, stop register to tile port register | at most 30 ps | 28.5 ps at SS, 29.9 ps at TT, 33.1 ps at FF (tile 1): not met at FF | own-checks-5 0559d55 (FF flat at b2c983a) |
-| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-8 df12ace |
-| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
-| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels on one build; not in one run | tile-signoff-7 06af499, cluster-signoff-8 df12ace |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.7 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-9, cluster-signoff-10 (release-4, ef9f1a8) |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-9, cluster-signoff-10 |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-9 |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,220 placed | cluster-signoff-10 |
+| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,220) | cluster-signoff-10 |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 (194.928 x 393.930 um) | tile-signoff-9, cluster-signoff-10 |
+| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-4 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-8 |
+| channels between tiles | at most 8 um | 2.064 um | own-checks-8 |
+| SLVT share | at most 35% at each level | tile 1.05%, top 1.39% | own-checks-8 |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-4 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.02% on the planned bumps | tile-signoff-9, cluster-signoff-10 |
+| ring skew, stop register to tile port register | at most 30 ps | 23.6 ps at SS, 25.5 ps at TT, 28.2 ps at FF (tile 3) | own-checks-8 |
+| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-10 |
+| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-9, cluster-signoff-10 |
+| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels in release-4, and every own check | release-4, ef9f1a8 |
 
 ## Test
 
@@ -82,19 +78,20 @@ sign-offs write their figures to `runs/signoff.csv` in place of comparing
 them, for a run whose figures move. Pin the thread counts, for example
 `THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6`.
 
-release-1 (runs/release-1.rst) ran it at 06af499 from an empty build:
-synthesis to the tile's placement in 3 minutes, its detailed route in 74
-minutes on 6 threads beside other work, the tile's views at 14:17 (1 hour
-24 minutes in) and its sign-off in 16 minutes beside the cluster. The
-cluster reached its filled layout in 44 minutes more (detailed route 32
-minutes on 8 threads), and its ECO stopped the run. The ECO at df12ace
-then took 23 minutes on 14 threads on that layout (its route from the
-guides about 20), and the cluster's sign-off 20 minutes on 12 cores. A
-second run from an empty build at 4183331 was stopped in the tile's
-detailed route to leave the cores to the ECO. No run has yet gone from an
-empty build to SIGNOFF PASS at both levels, so no release is tagged: a
-clean checkout of a tag must rebuild every view with `make signoff`, and
-that has not been shown for the flow as it now stands.
+Release 1.0 is the annotated tag `v1.0`. Its flow, constraints and RTL
+are those of ef9f1a8, at which release-4 (runs/release-4.rst) ran the
+command above from an empty build, with `THREADS=6 CLUSTER_THREADS=8
+SIGNOFF_JOBS=6`, in 2 hours 38 minutes beside another run: SIGNOFF PASS
+at both levels and every own check passing. The tile took 64 minutes to
+its views (detailed route 56 minutes on 6 threads), the cluster 52
+minutes more to its views after the ECO (detailed route 19 minutes on 8
+threads, the ECO with its route from the guides 23 minutes), its sign-off
+25 minutes and the own checks 18. release-3 at 5972396 (runs/release-3.rst,
+2 hours 46 minutes with `THREADS=10`) passed both sign-offs too; only its
+flat timing at FF failed, on the check's fault that ef9f1a8 mends. Its
+tile is byte for byte release-4's, its cluster not quite: the cluster's
+tree stage put four cells in the other orientation, and the runs parted
+from there. `signoff/pending` is empty at the tag.
 
     make handoff
 
@@ -105,8 +102,9 @@ ECO's SPEF, and the SDC of each mode and corner written by the timer with
 every port budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
 reads every view back in fresh KLayout and OpenSTA sessions
 (`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
-It ran at b2c983a on release-1's build, the cluster with the ECO at df12ace,
-and both read-backs pass (runs/release-1.rst).
+It ran at ef9f1a8 on release-4's build in 6 minutes, and both read-backs
+pass (runs/release-4.rst): the cluster's LEF and GDS agree on 210 pins and
+402 shapes, and its ports hold +8.1 ps at FF.
 
 Other targets:
 
@@ -160,42 +158,35 @@ installed.
 
 ## Open
 
-- The decisive run. release-1 went from an empty build at 06af499 to the
-  tile's SIGNOFF PASS and the cluster's filled layout; the cluster's ECO
-  stopped it, and the cluster passed with the ECO at df12ace on that
-  layout (cluster-signoff-8). One run of `make signoff` from an empty build
-  at the current commit, about three and a half hours, is the next step.
-- The cluster's hold after extraction: -25.4 ps at FF on release-1 where
-  global route read +15.0 ps, on paths from the beam output registers into
-  the output FIFO. The clock of each FIFO entry's gate runs through a
-  BUFx12f that the tree's clock net repair put on a long wire (57.9 ps),
-  and the gate then takes 59.1 ps; the estimate at global route missed
-  some 40 ps of it. The ECO mends it with delay buffers (176, hold +3.9 ps
-  in cluster-signoff-8) and a route of the whole cluster from its guides;
-  the long clock wire itself is not yet treated before routing.
-- The ECO's route. On release-1's cluster, routing the changed nets in the
-  ECO's session stopped on DRT-1231, a second route in the same session
-  left 202 violations, extraction in that session dropped the router's
-  min-area patches (11,418 markers in cluster-signoff-7), and a fresh
-  route of that layout crashed. The ECO now routes a repaired layout from
-  the guides in a session of its own and swaps in another (df12ace): 0
-  violations and SIGNOFF PASS on release-1's cluster.
-- Ring skew (`signoff/pending`): 28.5 ps at SS, 29.9 ps at TT and 33.1 ps
-  at FF by flat timing on the signed-off cluster (own-checks-5), against
-  30 ps; cluster-route-5 read 32.8, 32.6 and
-  38.2 ps. Four attempts: the tile branch balanced to the middle of the
-  view's clock path (cluster-route-2, 88.5 ps), stop trees with the tiles
-  balanced to their ring port registers (cluster-route-4, 61.8 ps), the
-  same on corrected views (cluster-route-5), and the tile's `ring_inject`
-  register clocked with the other ring port registers, whose spread fell
-  from 23.3 to 4.9 ps at SS (release-1). What limits it now: global route
-  leaves a tile up to 12.5 ps early, the ECO's trim only swaps the flavours
-  of the delay buffers already in front of a tile, and tile 1 is early at
-  FF.
-- Flat timing counted the SDC's port budgets from a mean clock arrival
-  over the tiles' registers as well, and read setup -10.9 ps at SS on
-  `beam_ready`; it now takes sign-off's reference register and reads
-  +6.6 ps, as sign-off does.
+Nothing stands in `signoff/pending`. What the record still shows:
+
+- Ring skew margin. Flat timing reads 28.2 ps at FF on tile 3 against
+  30 ps (own-checks-8), and 29.4 ps on release-3's layout. The cluster's
+  back end balances each tile at FF with the fast corner's earliest
+  arrivals but the view's ring port figure from the latest ones, which run
+  some 6% longer inside the tile, so it leaves the tiles early at FF (on
+  release-1's layout the delay that would centre a tile is +7.7 ps on
+  average at FF, +3.3 ps at SS), and the ECO can only swap the flavours of
+  the delay buffers already in front of a tile (design review RR-5). Four
+  attempts on the tree are recorded (cluster-route-2 88.5 ps,
+  cluster-route-4 61.8 ps, cluster-route-5 38.2 ps at FF, release-1 with
+  `ring_inject` on the gated ring port clock), and the check's own fix
+  at ef9f1a8 (RR-4) moved the reading at FF on one layout from 33.1 to
+  29.4 ps.
+- Repeatability. release-3 and release-4 built the same tile byte for
+  byte, but the cluster's tree stage put four cells in the other
+  orientation with the same inputs, and the two clusters part from there
+  (setup +6.6 against +6.7 ps, the same hold).
+- `make handoff` after `make signoff` writes the tile's views again (a
+  minute, the same bytes): the cluster's view stage gives its prerequisites
+  its own stage settings, so the tile's view stamp differs when make
+  reaches it from the cluster's side.
+- The cluster's hold after extraction: -25.4 ps at FF where global route
+  read +15.0 ps, on paths from the beam output registers into the output
+  FIFO, whose entry clock gates hang behind a long clock wire (design
+  review RR-1). The ECO mends it with 176 delay buffers and a route of the
+  whole cluster from its guides (hold +3.9 ps); the wire itself is not
+  treated before routing.
 - The ECO's electrical repair runs once, on the final stage's layout; the
   layout that it routes anew is only reported on.
 - The tile's final utilization is 67.3%: the specification's 62% is met at
@@ -204,4 +195,3 @@ installed.
   cluster holds about 315,000 placed cells rather than 415,000.
 - The tree and route stages of the two levels still repeat their repair
   steps (`duplicates`).
-- No release is tagged (see Release).
