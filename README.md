@@ -61,9 +61,7 @@ the floorplan and scan targets with `scripts/check_floorplan.py`. The shift
 simulation, the four-state simulation and the floorplan check are each shown
 failing on a broken input. The cluster's goals, which now include its
 outline, need a layout and are judged by the whole sign-off only. CI took
-21 minutes 37 seconds on a clean clone of aa6ef37 with an empty HOME, at a
-lowered priority beside a cluster route (10 minutes 27 seconds on 17c8017
-on a quieter machine).
+8 minutes 50 seconds on a clean clone of 4c40f30 with an empty HOME.
 
 ## Release
 
@@ -78,8 +76,10 @@ sign-offs write their figures to `runs/signoff.csv` in place of comparing
 them, for a run whose figures move. Pin the thread counts, for example
 `THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6`.
 
-Release 1.0 is the annotated tag `v1.0`. Its flow, constraints and RTL
-are those of ef9f1a8, at which release-4 (runs/release-4.rst) ran the
+Release 1.0 is the annotated tag `v1.0`, on the commit that records
+release-4 and brings these documents to its figures. Its flow,
+constraints, RTL and scripts are those of ef9f1a8 (only comments in
+`scripts/flat_timing.tcl` differ), at which release-4 (runs/release-4.rst) ran the
 command above from an empty build, with `THREADS=6 CLUSTER_THREADS=8
 SIGNOFF_JOBS=6`, in 2 hours 38 minutes beside another run: SIGNOFF PASS
 at both levels and every own check passing. The tile took 64 minutes to
