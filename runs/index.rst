@@ -393,6 +393,28 @@ clocks, so their hold figures are for information only.
      -
      - ring skew 28.5, 29.9, 33.1 ps
      - release-1.rst
+   * - release-3
+     - 5972396
+     - rxbf_cluster
+     - make signoff from an empty build, filled and extracted layout before the ECO (the same netlist as release-1's); the run went on to cluster-signoff-9, SIGNOFF PASS, and ended with exit status 2 on own-checks-6
+     - -1.9
+     -
+     - -25.4
+     - 0
+     - 0 router violations
+     - beside the tiles
+     - release-3.rst
+   * - release-4
+     - ef9f1a8
+     - rxbf_cluster
+     - make signoff from an empty build, filled and extracted layout before the ECO; the run went on to cluster-signoff-10, SIGNOFF PASS, and own-checks-8, every check PASS, exit status 0
+     - +3.7
+     -
+     - -20.2
+     - 0
+     - 0 router violations
+     - beside the tiles
+     - release-4.rst
    * - tile-signoff-8
      - 5972396
      - rxbf_tile

@@ -30,20 +30,20 @@ own-checks-8, all in that run.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.7 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-9, cluster-signoff-10 (release-4, ef9f1a8) |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-9, cluster-signoff-10 |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-9 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,220 placed | cluster-signoff-10 |
-| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,220) | cluster-signoff-10 |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 (194.928 x 393.930 um) | tile-signoff-9, cluster-signoff-10 |
-| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-4 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-8 |
-| channels between tiles | at most 8 um | 2.064 um | own-checks-8 |
-| SLVT share | at most 35% at each level | tile 1.05%, top 1.39% | own-checks-8 |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-4 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.02% on the planned bumps | tile-signoff-9, cluster-signoff-10 |
-| ring skew, stop register to tile port register | at most 30 ps | 23.6 ps at SS, 25.5 ps at TT, 28.2 ps at FF (tile 3) | own-checks-8 |
-| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-10 |
-| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-9, cluster-signoff-10 |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-9, ef9f1a8 |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,220 placed | cluster-signoff-10, ef9f1a8 |
+| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,220) | cluster-signoff-10, ef9f1a8 |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 (194.928 x 393.930 um) | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
+| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-4, ef9f1a8 |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-8, ef9f1a8 |
+| channels between tiles | at most 8 um | 2.064 um | own-checks-8, ef9f1a8 |
+| SLVT share | at most 35% at each level | tile 1.05%, top 1.39% | own-checks-8, ef9f1a8 |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-4, ef9f1a8 |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.02% on the planned bumps | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
+| ring skew, stop register to tile port register | at most 30 ps | 23.6 ps at SS, 25.5 ps at TT, 28.2 ps at FF (tile 3) | own-checks-8, ef9f1a8 |
+| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-10, ef9f1a8 |
+| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
 | sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels in release-4, and every own check | release-4, ef9f1a8 |
 
 ## Test
@@ -158,7 +158,10 @@ installed.
 
 ## Open
 
-Nothing stands in `signoff/pending`. What the record still shows:
+Nothing stands in `signoff/pending`. Its last two rows, the ring skew and
+the release run, were taken off on release-4 at ef9f1a8 (ring skew 28.2 ps
+at FF in own-checks-8; SIGNOFF PASS at both levels in one run). What the
+record still shows:
 
 - Ring skew margin. Flat timing reads 28.2 ps at FF on tile 3 against
   30 ps (own-checks-8), and 29.4 ps on release-3's layout. The cluster's
