@@ -108,10 +108,32 @@ proc read_extracted {spef} {
 # One delay buffer adds about 25 ps at SS, too coarse for the ring, so it
 # takes whichever threshold flavour leaves the smallest error, as the
 # script given measures it. The swap keeps every wire.
-proc pick_flavor {buffer error_script parasitics} {
+# A cell in another master of its footprint
+# replace_cell drops the estimated parasitics of the cell's nets, so that a
+# stage on estimates read a stop 6 ps early after its leaves went to the L
+# flavour and back (5_1_cts of a development build of the cluster); with
+# estimated set, those nets are estimated again. Parasitics read from SPEF
+# stay through the swap.
+proc swap_master {cell master estimated} {
+  replace_cell $cell $master
+  if {$estimated} {
+    foreach pin [get_pins -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        est::estimate_parasitic_net $net
+      }
+    }
+  }
+}
+
+# The flavour of a delay buffer that leaves the error script's figure
+# smallest. The tile's tree stage calls it with reestimate 0, as release
+# 1.0 and release-6 built the tile, so that each flavour is judged with
+# its nets' estimates dropped.
+proc pick_flavor {buffer error_script parasitics {reestimate 0}} {
   set best ""
   foreach flavor {L R SL} {
-    replace_cell $buffer BUFx4_ASAP7_75t_$flavor
+    swap_master $buffer BUFx4_ASAP7_75t_$flavor $reestimate
     set error [uplevel #0 $error_script]
     if {$best eq "" || $error < $best_error} {
       set best $flavor

@@ -1,37 +1,37 @@
 # Tile clock trim on the extracted cluster: one more delay buffer for a tile
 # that extraction leaves early, and threshold swaps on the tile branch
 
-# Delay buffers in front of a tile's branch buffer, from the tile upwards
-proc tile_delay_chain {index} {
-  set chain {}
-  set name [tile_front $index]
-  while {1} {
-    set inst [[ord::get_db_block] findInst $name]
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set name [[$driver getInst] getName]
-    if {![string match tile_*balance_* $name]} {
-      break
-    }
-    lappend chain $name
-  }
-  return $chain
-}
-
 # Delay of one more buffer in front of a branch buffer, by flavour
 # Measured on the delay buffer next to a branch buffer, whose load is the
 # one that a new buffer will drive, at the slow corner's latest and the
-# fast corner's earliest arrivals. Called with the derates lifted.
+# fast corner's earliest arrivals. Where no tile has one (the tree stage's
+# balance on the ring register pairs can leave every tile without), on a
+# balance buffer of the register tree that drives a single BUFx12f front,
+# the same load. Called with the derates lifted.
 proc front_buffer_delays {} {
   set name ""
   for {set index 0} {$index < 16 && $name eq ""} {incr index} {
     set name [lindex [tile_delay_chain $index] 0]
   }
   if {$name eq ""} {
-    error "no delay buffer in front of any tile"
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                    [[ord::get_db_block] getInsts]] {
+      if {![string match BUFx4_ASAP7_75t_* [[$inst getMaster] getName]] || ![string match *_balance* [$inst getName]]} {
+        continue
+      }
+      set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        [[$iterm getInst] getMaster] getName}]
+      if {[llength $loads] == 1 && [string match BUFx12f_ASAP7_75t_* [lindex $loads 0]]} {
+        set name [$inst getName]
+        break
+      }
+    }
   }
+  if {$name eq ""} {
+    error "no delay buffer in front of any tile, nor a balance buffer in front of a BUFx12f front"
+  }
+  puts "delay buffer measured on $name"
   set cell [get_cells $name]
   set master [get_property $cell ref_name]
   set delays {}
@@ -134,11 +134,7 @@ proc stop_taps {} {
 # of the tile's ring port registers against its stops are reported beside.
 proc early_tiles {report delays tap_steps} {
   global corners
-  set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
-  set offsets [read_ring_pins $::env(TILE_VIEWS) $corners]
-  set neighbours [tile_neighbour_pins]
-  set pairs [ring_pairs]
-  unset_timing_derate
+  lassign [tile_balance_setup] insertion offsets neighbours pairs
   report_tile_skews $report "Tile clock pins against their stops before the ECO, extracted parasitics (ps)" \
     $neighbours $insertion
   report_pair_skews [file rootname $report]_pairs.rpt "Ring register pairs before the ECO, extracted parasitics" \
@@ -217,36 +213,15 @@ proc trim_taps {report} {
 }
 
 # Extraction moves the stops against the tile pins by some 10 to 20 ps
-# after global route. The delay buffers in front of each tile's branch
-# buffer take whichever flavour leaves the worst of the tile's ring
-# register pairs smallest at both corners. A swap keeps every wire, so the
-# extraction stays valid.
+# after global route. Each tile's branch and delay buffers then take the
+# flavours that leave the worst of its ring register pairs smallest at
+# both corners, without bias (trim_tile_flavors). A swap keeps every wire,
+# so the extraction stays valid.
 proc trim_tile_clocks {report} {
-  global corners
-  set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
-  set offsets [read_ring_pins $::env(TILE_VIEWS) $corners]
-  set neighbours [tile_neighbour_pins]
-  set pairs [ring_pairs]
-  unset_timing_derate
+  lassign [tile_balance_setup] insertion offsets neighbours pairs
   set swaps 0
   for {set index 0} {$index < 16} {incr index} {
-    set tile_pairs [lindex $pairs $index]
-    foreach name [tile_delay_chain $index] {
-      set master [get_name [get_lib_cells -of_objects [get_cells $name]]]
-      set best ""
-      foreach flavor {L R SL} {
-        replace_cell [get_cells $name] BUFx4_ASAP7_75t_$flavor
-        set error [lindex [tile_pair_skew $index $tile_pairs $offsets] 0]
-        if {$best eq "" || $error < $best_error} {
-          set best $flavor
-          set best_error $error
-        }
-      }
-      replace_cell [get_cells $name] BUFx4_ASAP7_75t_$best
-      if {$master ne "BUFx4_ASAP7_75t_$best"} {
-        incr swaps
-      }
-    }
+    incr swaps [trim_tile_flavors $index [lindex $pairs $index] $offsets 0.0 0]
   }
   report_tile_skews $report "Tile clock pins against their stops after the trim, extracted parasitics (ps)" \
     $neighbours $insertion

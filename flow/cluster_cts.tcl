@@ -437,10 +437,27 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   estimate_parasitics -placement
   foreach front $added {
-    pick_flavor [dict get $heads $front] [list group_error $front $group_target] -placement
+    pick_flavor [dict get $heads $front] [list group_error $front $group_target] -placement 1
   }
 }
 puts "group delay steps $group_steps"
+
+# Stops against each other, by the flavours of their clock cells
+trim_stop_clocks $reports/cts_stop_trim.rpt "Stop clock trim at the tree, placement parasitics (ps)" 1
+estimate_parasitics -placement
+
+# Tiles on their ring register pairs
+# Each tile is balanced on the worst of its ring register pairs, as the
+# flat check measures the ring skew, not on the middle of its ring port
+# registers against the mean of its stops: the means left tiles 6 and 7
+# late on their pairs in release-6, where the ECO, which can only delay a
+# tile, could not bring them back. Every tile is brought a little early
+# (pair_bias) on the middle of its pairs, and the ECO then delays the ones
+# that extraction leaves early.
+set offsets [read_ring_pins $::env(TILE_VIEWS) $corners]
+set pairs [ring_pairs]
+set pair_bias 3.0
+report_pair_skews $reports/cts_pairs_built.rpt "Ring register pairs as built, placement parasitics" $pairs $offsets
 
 # Delay on the register side while a tile is late
 # Each step puts one more buffer between the centre and the register
@@ -449,15 +466,15 @@ puts "group delay steps $group_steps"
 set centre_location [lmap value [$centre getLocation] {expr {$value / double($dbu)}}]
 set register_steps 0
 while 1 {
-  set late 0.0
-  foreach row [tile_skews $neighbours $insertion] {
-    set late [expr {max($late, [lindex $row 0 2])}]
+  set late -1e9
+  for {set index 0} {$index < 16} {incr index} {
+    set late [expr {max($late, [tile_pair_centre $index [lindex $pairs $index] $offsets])}]
   }
-  if {$late <= 5.0} {
+  if {$late <= -$pair_bias} {
     break
   }
   if {[incr register_steps] > 20} {
-    error [format "tiles still %.1f ps late after 20 register delay steps" $late]
+    error [format "tiles still %.1f ps late on their pairs after 20 register delay steps" $late]
   }
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [concat {*}$register_loads] \
     -location $centre_location -buffer_name register_trunk_delay -net_name register_trunk_delay_net]
@@ -466,15 +483,17 @@ while 1 {
 }
 
 # Delay on the tile side while a tile is early
+# A tile whose pairs lie early by more than half a buffer at SS takes one,
+# in the flavour that leaves its biased worst pair smallest.
 set tile_steps 0
 for {set round 1} {$round <= 20} {incr round} {
   set added 0
-  set skews [tile_skews $neighbours $insertion]
   for {set index 0} {$index < 16} {incr index} {
-    if {[lindex $skews $index 0 2] < -9.0} {
+    set tile_pairs [lindex $pairs $index]
+    if {[tile_pair_centre $index $tile_pairs $offsets] + $pair_bias < -12.0} {
       set buffer [delay_in_front [lindex $tile_buffers $index] tile_balance_$index]
       estimate_parasitics -placement
-      pick_flavor $buffer [list tile_error $index $neighbours $insertion] -placement
+      pick_flavor $buffer [list tile_pair_error $index $tile_pairs $offsets $pair_bias] -placement 1
       lset tile_buffers $index $buffer
       incr added
     }
@@ -485,17 +504,27 @@ for {set round 1} {$round <= 20} {incr round} {
   incr tile_steps $added
   estimate_parasitics -placement
 }
+
+# Flavours of each tile's branch and delay buffers, for the few ps that a
+# whole buffer is too coarse for
+set tile_swaps 0
+for {set index 0} {$index < 16} {incr index} {
+  incr tile_swaps [trim_tile_flavors $index [lindex $pairs $index] $offsets $pair_bias 1]
+}
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
 # Balance reports
-set worst [report_tile_skews $reports/cts_tiles.rpt \
-  "Tile clock pins against their stops after the tree, placement parasitics (ps)" $neighbours $insertion]
-puts "register delay steps $register_steps, tile delay steps $tile_steps"
+report_tile_skews $reports/cts_tiles.rpt \
+  "Tile clock pins against their stops after the tree, placement parasitics (ps)" $neighbours $insertion
+puts "register delay steps $register_steps, tile delay steps $tile_steps, tile flavour swaps $tile_swaps"
+set worst_pair [report_pair_skews $reports/cts_pairs.rpt "Ring register pairs after the tree, placement parasitics" \
+  $pairs $offsets]
 report_stop_spread $reports/cts_stops.rpt "Stop registers after the tree, placement parasitics (ps)"
 report_groups $reports/cts_groups.rpt "Register groups after the balance, placement parasitics, SS without derates (ps)"
-if {$worst > 30.0} {
-  error [format "stop to tile skew %.1f ps is over 30 ps" $worst]
+if {$worst_pair > 30.0} {
+  error [format "worst ring register pair %.1f ps is over 30 ps" $worst_pair]
 }
 
 # cfg_clk tree in the north strip

@@ -41,20 +41,19 @@ estimate_parasitics -global_routing
 # Tiles against their stops on global-route parasitics
 # The stops came out some 12 ps later at global route than the placement
 # estimate of the tree stage said, while the short tile branch hardly moved.
-# Each tile that is early by more than half a buffer gets its delay here,
-# ahead of the timing repair. The flavour of each buffer is left to the
-# ECO on extracted parasitics, because swaps between estimates of this
-# stage left the estimator inconsistent (EST-0104) for the repair after.
+# Each tile whose ring register pairs lie early at SS by more than half a
+# buffer, after the tree stage's bias, gets its delay here, ahead of the
+# timing repair. The flavour of each buffer is left to the ECO on extracted
+# parasitics, because swaps between estimates of this stage left the
+# estimator inconsistent (EST-0104) for the repair after.
 source flow/cluster_tile_clock.tcl
-set insertion [read_tile_insertion $::env(TILE_VIEWS) $corners]
-set neighbours [tile_neighbour_pins]
-unset_timing_derate
+lassign [tile_balance_setup] insertion offsets neighbours pairs
+set pair_bias 3.0
 set tile_steps 0
 for {set round 1} {$round <= 4} {incr round} {
   set added {}
-  set skews [tile_skews $neighbours $insertion]
   for {set index 0} {$index < 16} {incr index} {
-    if {[lindex $skews $index 0 2] < -12.5} {
+    if {[tile_pair_centre $index [lindex $pairs $index] $offsets] + $pair_bias < -12.5} {
       lappend added $index [delay_in_front [tile_front $index] tile_route_balance_$index]
     }
   }
@@ -101,6 +100,7 @@ set hold_wns [worst_slack_ps min]
 unset_timing_derate
 report_tile_skews $reports/grt_tiles.rpt "Tile clock pins against their stops at global route (ps)" \
   $neighbours $insertion
+report_pair_skews $reports/grt_pairs.rpt "Ring register pairs at global route" $pairs $offsets
 report_stop_spread $reports/grt_stops.rpt "Stop registers at global route (ps)"
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing

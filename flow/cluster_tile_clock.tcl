@@ -196,6 +196,25 @@ proc tile_front {index} {
   return [[[[$net getNet] getFirstOutput] getInst] getName]
 }
 
+# Delay buffers in front of a tile's branch buffer, from the tile upwards
+proc tile_delay_chain {index} {
+  set chain {}
+  set name [tile_front $index]
+  while {1} {
+    set inst [[ord::get_db_block] findInst $name]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set name [[$driver getInst] getName]
+    if {![string match tile_*balance_* $name]} {
+      break
+    }
+    lappend chain $name
+  }
+  return $chain
+}
+
 # Ring register pairs
 # The flat check measures the ring skew on each pair of a tile register at
 # a ring pin and a stop register at the pin's other end, and the worst pair
@@ -300,22 +319,33 @@ proc ring_pairs {} {
   return $all
 }
 
-# Worst pair of one tile, at the slow corner's latest and the fast corner's
-# earliest arrivals, with the derates lifted. pin_shift moves the tile's
-# clock pin at the two corners, and stop_shift, a dict from stop index to
-# its two shifts, moves that stop's registers. Returns the worst absolute
-# skew and, for each corner, the signed skew of its worst pair (positive
-# when the tile register is clocked later than the cluster register).
-proc tile_pair_skew {index pairs offsets {pin_shift {0.0 0.0}} {stop_shift {}}} {
+# What a balance of the tiles reads, as a list: the views' insertion
+# figures, their ring pin figures, the stops beside each tile and the ring
+# register pairs. The derates are lifted after, since the pairs are found
+# on derated timing, as the flat check finds them.
+proc tile_balance_setup {} {
+  global corners
+  set setup [list [read_tile_insertion $::env(TILE_VIEWS) $corners] [read_ring_pins $::env(TILE_VIEWS) $corners] \
+    [tile_neighbour_pins] [ring_pairs]]
+  unset_timing_derate
+  return $setup
+}
+
+# Range of one tile's pair skews, at the slow corner's latest and the fast
+# corner's earliest arrivals, with the derates lifted. pin_shift moves the
+# tile's clock pin at the two corners, and stop_shift, a dict from stop
+# index to its two shifts, moves that stop's registers. Returns, for each
+# corner, the smallest and the largest skew of its pairs (positive where
+# the tile register is clocked later than the cluster register).
+proc tile_pair_range {index pairs offsets {pin_shift {0.0 0.0}} {stop_shift {}}} {
   set corners [dict keys $offsets]
-  set worst 0.0
-  set signed {}
+  set range {}
   foreach corner [list [lindex $corners 0] [lindex $corners end]] property {arrival_max_rise arrival_min_rise} \
       shift $pin_shift position {0 1} {
     set pin [expr {[get_property [get_pins u_tile_$index/clk] $property] + $shift}]
     set pins [dict get $offsets $corner]
-    set corner_worst 0.0
-    set corner_signed 0.0
+    set low ""
+    set high ""
     foreach {name clock} $pairs {
       if {![dict exists $pins $name]} {
         error "the tile view has no register figure for ring pin $name"
@@ -327,16 +357,45 @@ proc tile_pair_skew {index pairs offsets {pin_shift {0.0 0.0}} {stop_shift {}}} 
       }
       foreach offset [dict get $pins $name] {
         set skew [expr {$pin + $offset - $register}]
-        if {abs($skew) > $corner_worst} {
-          set corner_worst [expr {abs($skew)}]
-          set corner_signed $skew
+        if {$low eq "" || $skew < $low} {
+          set low $skew
+        }
+        if {$high eq "" || $skew > $high} {
+          set high $skew
         }
       }
     }
-    set worst [expr {max($worst, $corner_worst)}]
+    lappend range $low $high
+  }
+  return $range
+}
+
+# Worst pair of one tile, from its range. Returns the worst absolute skew
+# and, for each corner, the signed skew of its worst pair.
+proc tile_pair_skew {index pairs offsets {pin_shift {0.0 0.0}} {stop_shift {}}} {
+  set worst 0.0
+  set signed {}
+  foreach {low high} [tile_pair_range $index $pairs $offsets $pin_shift $stop_shift] {
+    set corner_signed [expr {abs($high) >= abs($low) ? $high : $low}]
+    set worst [expr {max($worst, abs($corner_signed))}]
     lappend signed $corner_signed
   }
   return [list $worst {*}$signed]
+}
+
+# Middle of a tile's pair skews at the slow corner, where a delay buffer
+# moves it most: negative where the tile is early on its pairs
+proc tile_pair_centre {index pairs offsets} {
+  lassign [tile_pair_range $index $pairs $offsets] low high
+  return [expr {($low + $high) / 2.0}]
+}
+
+# Worst pair of a tile judged as if the tile were clocked bias ps later at
+# both corners, so that of two balances the one that leaves the tile a
+# little early wins: the ECO can add a delay buffer in front of a tile,
+# while its flavour swaps take back only a few ps.
+proc tile_pair_error {index pairs offsets bias} {
+  return [lindex [tile_pair_skew $index $pairs $offsets [list $bias $bias]] 0]
 }
 
 # Table of the worst pair of each tile, returning the worst
@@ -357,4 +416,156 @@ proc report_pair_skews {path title pairs offsets} {
   close $report
   puts [format "%s: worst ring register pair %.1f ps" $title $worst]
   return $worst
+}
+
+# Stops against each other
+# A tile meets two stops, so the difference between its stops' arrivals
+# widens the range of its pairs by as much, and no delay in front of the
+# tile takes it back. The group balance leaves each group up to 9 ps before
+# its target and up to some 15 ps after it: stops 0 and 1 lay 20 ps apart
+# in a development tree, and tiles 1, 7, 9, 10 and 15 were then 17 ps late
+# on one of their pairs at SS and 10 to 14 ps early on another at FF. The
+# clock cells of each stop then take the flavours that bring its mean
+# arrival nearest the mean of all stops, at the slow corner's latest and
+# the fast corner's earliest arrivals together.
+
+# A stop's clock cells, as units that change flavour together: its leaves
+# (all of them at once, so that the stop's own spread stays), its front,
+# and the chain of single-load buffers in front of that, up to the first
+# cell that also drives another stop's or group's clock
+proc stop_clock_units {index} {
+  set leaves [dict create]
+  foreach pin [stop_clock_pins $index] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "stop $index register [get_full_name $pin] has an undriven clock"
+    }
+    dict set leaves [[$driver getInst] getName] 1
+  }
+  set units [list [dict keys $leaves]]
+  set below [dict keys $leaves]
+  set inst [[ord::get_db_block] findInst [lindex $below 0]]
+  while 1 {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set loads [lsort [lmap iterm [[$driver getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      [$iterm getInst] getName}]]
+    if {$loads ne [lsort $below] || ![regexp {^BUF.*_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend units [list [$inst getName]]
+    set below [list [$inst getName]]
+  }
+  return $units
+}
+
+proc stop_means {index} {
+  set pins [stop_clock_pins $index]
+  return [list [mean_arrival $pins arrival_max_rise] [mean_arrival $pins arrival_min_rise]]
+}
+
+proc stop_trim_error {index targets} {
+  lassign [stop_means $index] slow fast
+  return [expr {max(abs($slow - [lindex $targets 0]), abs($fast - [lindex $targets 1]))}]
+}
+
+# Cells that change flavour together take the one of L, R and SL that
+# leaves the error script's figure smallest, L on a tie. estimated: the
+# stage works on estimated parasitics (see swap_master).
+proc swap_to_best_flavor {names error_script estimated} {
+  set stems {}
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+      error "clock cell $name is $master, without a flavour to swap"
+    }
+    lappend stems $stem
+  }
+  set best ""
+  foreach flavor {L R SL} {
+    foreach name $names stem $stems {
+      swap_master [get_cells $name] $stem$flavor $estimated
+    }
+    set error [uplevel 1 $error_script]
+    if {$best eq "" || $error < $best_error - 0.05} {
+      set best $flavor
+      set best_error $error
+    }
+  }
+  foreach name $names stem $stems {
+    swap_master [get_cells $name] $stem$best $estimated
+  }
+}
+
+# Called with the derates lifted, estimated as for swap_master. Returns the
+# number of units swapped.
+proc trim_stop_clocks {report title estimated} {
+  set stops {}
+  for {set index 0} {$index <= 16} {incr index} {
+    lappend stops $index [stop_means $index]
+  }
+  set targets {}
+  foreach position {0 1} {
+    set sum 0.0
+    foreach {index means} $stops {
+      set sum [expr {$sum + [lindex $means $position]}]
+    }
+    lappend targets [expr {$sum / 17.0}]
+  }
+  set file [open $report w]
+  puts $file $title
+  puts $file [format "target: mean of the stops, %.1f ps at the slow corner (latest), %.1f ps at the fast (earliest)" \
+    {*}$targets]
+  puts $file [format "%-5s %9s %9s   %9s %9s   %s" stop "slow" "fast" "slow" "fast" "units swapped"]
+  set swaps 0
+  foreach {index means} $stops {
+    set units [stop_clock_units $index]
+    set changed {}
+    foreach pass {1 2} {
+      foreach unit $units {
+        set old [get_property [get_cells [lindex $unit 0]] ref_name]
+        swap_to_best_flavor $unit [list stop_trim_error $index $targets] $estimated
+        if {[get_property [get_cells [lindex $unit 0]] ref_name] ne $old} {
+          dict set changed [lindex $unit 0] 1
+        }
+      }
+    }
+    incr swaps [dict size $changed]
+    puts $file [format "%-5d %9.1f %9.1f   %9.1f %9.1f   %d of %d" $index {*}$means {*}[stop_means $index] \
+      [dict size $changed] [llength $units]]
+  }
+  close $file
+  puts "$title: $swaps units swapped"
+  return $swaps
+}
+
+# Flavours of a tile's branch buffer and of the delay buffers in front of
+# it, by the tile's worst pair judged with bias (see tile_pair_error), in
+# two passes from the tile upwards. The branch buffer is built in the L
+# flavour, so its R flavour delays a tile by a few ps, less than any added
+# buffer, and its SL flavour takes a few ps off a tile that the delay
+# buffers leave late. Returns the number of cells whose flavour changed.
+proc trim_tile_flavors {index pairs offsets bias estimated} {
+  set cells [concat [list [tile_front $index]] [tile_delay_chain $index]]
+  set masters [lmap name $cells {get_property [get_cells $name] ref_name}]
+  foreach pass {1 2} {
+    foreach name $cells {
+      swap_to_best_flavor [list $name] [list tile_pair_error $index $pairs $offsets $bias] $estimated
+    }
+  }
+  set changed 0
+  foreach name $cells master $masters {
+    if {[get_property [get_cells $name] ref_name] ne $master} {
+      incr changed
+    }
+  }
+  return $changed
 }
