@@ -169,7 +169,8 @@ proc early_tiles {report delays tap_steps} {
 
 # Flavours of the taps' ECO delay buffers
 # A tap's last ECO buffer takes the flavour that brings its registers
-# nearest the latest tap without one, on the rerouted layout.
+# nearest the latest tap without one, on the rerouted layout. Returns, for
+# each such tap, its buffer, its register clock pins and the target.
 proc trim_taps {report} {
   set taps [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -210,6 +211,11 @@ proc trim_taps {report} {
   }
   close $file
   puts "tap trim: [dict size $trimmed] taps"
+  set result [dict create]
+  dict for {name buffer} $trimmed {
+    dict set result $name [list $buffer [dict get $taps $name] $target]
+  }
+  return $result
 }
 
 # Extraction moves the stops against the tile pins by some 10 to 20 ps
@@ -338,4 +344,96 @@ proc trim_port_registers {target report} {
   }
   close $file
   puts "port register trim: $swaps swaps"
+}
+
+# The ring after the ECO's reroute
+# The taps' steps are chosen before the reroute, by the lack of each tap
+# against the latest, and the tiles' delay buffers by the stops' moves
+# that those steps predict. After the reroute the taps' buffers then took
+# flavours towards a target that had itself moved: in a development ECO
+# the stops of rows 0 and 1 came out 37 ps later where 30 were predicted,
+# and tiles 1 and 15 read 32.4 ps at SS by flat timing, every other tile
+# 14.7 ps at most. So the taps' buffers, the stops' clock cells and the
+# tiles' own clock cells take, in two passes, the flavours that leave the
+# worst ring register pair of the tiles that they clock smallest; a tap's
+# buffer only among the flavours that keep its registers within
+# tap_tolerance of the taps' target, so that the top's register tree keeps
+# its balance.
+
+# The tiles that use a stop's registers: tile s injects into stop s and
+# tile s + 1 picks from it; tile 0 picks from stop 16
+proc stop_tiles {stop} {
+  set tiles {}
+  if {$stop < 16} {
+    lappend tiles $stop
+  }
+  if {$stop == 16} {
+    lappend tiles 0
+  } elseif {$stop + 1 < 16} {
+    lappend tiles [expr {$stop + 1}]
+  }
+  return $tiles
+}
+
+proc ring_error {tiles pairs offsets} {
+  set worst 0.0
+  foreach index $tiles {
+    set worst [expr {max($worst, [tile_pair_error $index [lindex $pairs $index] $offsets 0.0])}]
+  }
+  return $worst
+}
+
+# A tap flavour that moves the tap's registers off the target by more than
+# the tolerance ranks behind every flavour that does not
+proc tap_ring_error {pins target tolerance tiles pairs offsets} {
+  set off [expr {abs([mean_arrival $pins arrival_max_rise] - $target)}]
+  if {$off > $tolerance} {
+    return [expr {1000.0 + $off}]
+  }
+  return [ring_error $tiles $pairs $offsets]
+}
+
+proc trim_ring_clocks {report taps tap_tolerance} {
+  lassign [tile_balance_setup] insertion offsets neighbours pairs
+  set tiles_of_tap [dict create]
+  dict for {stop tap} [stop_taps] {
+    foreach index [stop_tiles $stop] {
+      if {![dict exists $tiles_of_tap $tap] || $index ni [dict get $tiles_of_tap $tap]} {
+        dict lappend tiles_of_tap $tap $index
+      }
+    }
+  }
+  set before [ring_error {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} $pairs $offsets]
+  set cells {}
+  foreach pass {1 2} {
+    dict for {tap info} $taps {
+      lassign $info buffer pins target
+      if {![dict exists $tiles_of_tap $tap]} {
+        continue
+      }
+      swap_to_best_flavor [list $buffer] \
+        [list tap_ring_error $pins $target $tap_tolerance [dict get $tiles_of_tap $tap] $pairs $offsets] 0
+      lappend cells $buffer
+    }
+    for {set stop 0} {$stop <= 16} {incr stop} {
+      foreach unit [stop_clock_units $stop] {
+        swap_to_best_flavor $unit [list ring_error [stop_tiles $stop] $pairs $offsets] 0
+        lappend cells {*}$unit
+      }
+    }
+    for {set index 0} {$index < 16} {incr index} {
+      trim_tile_flavors $index [lindex $pairs $index] $offsets 0.0 0
+    }
+  }
+  set after [ring_error {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} $pairs $offsets]
+  set file [open $report w]
+  puts $file "Ring trim after the ECO's reroute, extracted parasitics, derates lifted (ps)"
+  puts $file [format "worst ring register pair %.1f before, %.1f after" $before $after]
+  dict for {tap info} $taps {
+    lassign $info buffer pins target
+    puts $file [format "%-36s %-28s %+8.1f from the taps' target" $tap [get_property [get_cells $buffer] ref_name] \
+      [expr {[mean_arrival $pins arrival_max_rise] - $target}]]
+  }
+  close $file
+  puts [format "ring trim: worst ring register pair %.1f ps before, %.1f ps after" $before $after]
 }

@@ -344,9 +344,10 @@ file copy -force $::env(ECO_SPEF) $out/6_eco.spef
 
 # Tap and tile clock trims, at the cluster
 if {[info exists ::env(TILE_VIEWS)]} {
-  trim_taps $reports/eco_taps.rpt
+  set trimmed_taps [trim_taps $reports/eco_taps.rpt]
   unset_timing_derate
   trim_stop_clocks $reports/eco_stop_trim.rpt "Stop clock trim after the ECO's reroute, extracted parasitics (ps)" 0
+  trim_ring_clocks $reports/eco_ring_trim.rpt $trimmed_taps 12.0
   trim_tile_clocks $reports/eco_tiles.rpt
   read_extracted $out/6_eco.spef
   report_state "tile clock trim"
