@@ -718,20 +718,34 @@ flavour that leaves the smallest error. A BUFx4 adds about 25 ps at SS.
 The tiles get a branch of their own from the centre, a binary tree down the
 central lane with the register trunk's geometry (a root at the middle of the
 columns beside the trunk's centre buffer, two halves, four pairs of rows, one
-buffer a tile), so that each tile sees the same buffers and the same wire. Each tile pin is balanced against the mean arrival of the stop
-registers on its two ring paths, by the middle of the clock arrivals at the
-tile's ring port registers, which the tile's view stage writes beside each
-Liberty view. The slow corner is compared at the latest arrivals and the
-fast corner at the earliest, at the stops, the tile pin and the ring port
-registers alike (design review RR-5). Because the tile's own insertion
-(about 200 ps at SS) is longer than the tile branch's lead over the register
-trunk, the register trunk gets BUFx12f delay steps between the centre and
-its halves, which every register of the top shares, until no tile is late
-by more than 5 ps. A tile that is early by more than 9 ps gets BUFx4 delay
-buffers in front of its own buffer. Delay buffers go in front of an early
-tile again at global route and in the ECO, where the stops move against the
-tile pins once the wires are known, and the ECO swaps their flavours on the
-extracted layout.
+buffer a tile), so that each tile sees the same buffers and the same wire.
+
+Each tile is balanced on its ring register pairs, as flat timing measures
+the ring skew: every pair of a tile register at a ring pin and the cluster
+register at the pin's other end, with the tile register's arrival taken
+from the figures that the tile's view stage writes beside each Liberty view
+(one line for the register behind each ring pin). The slow corner is
+compared at the latest arrivals and the fast corner at the earliest, at the
+stops, the tile pin and the tile registers alike (design review RR-5). The
+means of the tile's ring port registers and of its stops, which the balance
+used up to release-6, left single pairs up to 30.8 ps apart at SS.
+
+A tile meets two stops, so the stops are first trimmed against each other:
+after the group balance, each stop's leaves (together), its front and its
+balance buffers take the threshold flavours (L, R, SL) that bring its mean
+arrival nearest the mean of all 17 stops at SS and FF together. Because the
+tile's own insertion (about 208 ps at SS at its ring port registers) is
+longer than the tile branch's lead over the register trunk, the register
+trunk then gets BUFx12f delay steps between the centre and its halves,
+which every register of the top shares, until every tile is at least 3 ps
+early on the middle of its pairs at SS. A tile that is still early by more
+than half a buffer gets a BUFx4 in front of its own buffer, and last each
+tile's branch buffer and delay buffers take the flavours that leave its
+worst pair smallest, judged as if the tile were 3 ps later. The tiles are
+thus left a little early on purpose: extraction moves the stops against
+the tile pins by 10 to 20 ps, and the later stages can add delay in front
+of a tile but take little away. Global route adds a delay buffer in front
+of a tile that its estimate leaves early by more than half a buffer.
 
 Detailed routing moves the trunk's long wires by different amounts: in
 cluster-route-7 the lower half's register taps came out 35 to 49 ps later
@@ -742,7 +756,16 @@ one BUFx4 in front of an early tap for every buffer's worth that it lacks
 against the latest tap. It then chooses the tiles that one more BUFx4 brings
 closer to their stops, counting the stops' moves, places and routes all
 these buffers with its electrical repair, and after the reroute picks the
-flavour of each tap's last buffer and of each tile's delay buffers.
+flavour of each tap's last buffer and trims the stops against each other
+as the tree stage does. Those steps are chosen before the reroute on
+predicted moves, so it then takes each tap's ECO buffer, each stop's clock
+cells and each tile's branch and delay buffers, in two passes, to the
+flavour that leaves the worst ring register pair of the tiles that it
+clocks smallest, a tap's buffer only among flavours that keep its
+registers within 12 ps of the taps' target (runs/cluster-eco-ring-1.rst). A flavour swap keeps
+every wire, so the extracted parasitics stay valid; on the estimates of
+the tree stage, ``replace_cell`` drops the swapped nets' parasitics, so
+those picks estimate the nets again (runs/cluster-tree-pairs-1.rst).
 
 The tile's own tree stage puts its ``ring_inject`` register, the one ring
 port register on the free clock, onto the net of the ring port's clock gates

@@ -602,3 +602,36 @@ clocks, so their hold figures are for information only.
      - 0
      -
      - cluster-eco-pairs-1.rst
+   * - cluster-tree-pairs-1
+     - df5e666 (development build)
+     - rxbf_cluster
+     - tree stage balanced on the ring register pairs, stops trimmed against each other, tile flavour trim: worst pair 13.8 ps after the tree (18.2 ps without the stop trim); replace_cell drops estimated parasitics, so picks now re-estimate
+     - +12.36 (tree)
+     - 0
+     - +15.00 (tree)
+     -
+     -
+     -
+     - cluster-tree-pairs-1.rst
+   * - release-7
+     - df5e666
+     - both
+     - make signoff from an empty build, 2 h 1 min: SIGNOFF PASS at both levels; flat ring skew 32.4 / 20.6 / 16.1 ps fails at SS (tiles 1 and 15), own clock tree check fails tiles 1 and 15; top tree 27.5 ps skew at SS; 39.63 mW
+     - tile +13.25, cluster +16.8
+     -
+     - tile +5.96, cluster +6.1
+     - 0
+     - 0
+     - tile 2,601.1, top 2,050.7
+     - release-7.rst
+   * - cluster-eco-ring-1
+     - 5e60db5 on df5e666
+     - rxbf_cluster
+     - ECO's second session with the ring trim on release-7's rerouted layout (development build): worst pair 33.0 to 19.1 ps; flat ring skew 19.7 / 16.1 / 17.7 ps
+     - +16.8
+     -
+     - +4.4 (ECO), +4.8 (flat)
+     - 0
+     -
+     -
+     - cluster-eco-ring-1.rst
