@@ -243,9 +243,14 @@ Each names the run that found it.
        BUFx12f on a long wire (57.9 ps), which the estimate missed by some
        40 ps, and no cell on the data path could be slowed by a swap.
      - The ECO repairs hold misses with delay buffers (commit 4183331).
-       The long clock wire itself is not yet treated before routing.
+       Since commit 7809c33 the scripted tree moves each clock gate that
+       fronts a group to the middle of its registers and gives the gates
+       a tap of their own, so the long wire is the tap's, in front of the
+       gate, and the wire after it is short.
      - the ECO at 2c366bb: 98 endpoints, 176 buffers, hold +3.9 ps
-       (cluster-signoff-7); still open at its cause
+       (cluster-signoff-7); release-8 at 5e60db5: hold +9.8 ps at FF on
+       the extracted layout before the ECO, no hold buffer in the ECO,
+       hold +5.5 ps at FF in the cluster's sign-off
    * - RR-2
      - high
      - The ECO routed its changes in its own session: it stopped on
@@ -305,7 +310,10 @@ Each names the run that found it.
        trims its flavour after the reroute.
      - cluster-eco-trial-2 on release-4's layout: 10 delay buffers, ring
        skew by flat timing 19.6, 15.8 and 19.2 ps at SS, TT and FF (23.6,
-       25.5 and 28.2 ps before); the release run of release 1.1
+       25.5 and 28.2 ps before); release-8 at 5e60db5, the release run of
+       release 1.1, whose back end balances each tile on its ring register
+       pairs from these figures: flat ring skew 19.7 / 16.1 / 17.7 ps at SS, TT
+       and FF
 
 Clock plan of release 1.1
 -------------------------
@@ -343,14 +351,16 @@ are the review's estimates, not run results.
        that leaves the smaller error at either corner.
      - cluster-tree-1 (tiles within 10.7 ps of their stops at SS and FF
        with the fork at the middle, 42.3 ps without); clock slew in the
-       cluster's sign-off
+       cluster's sign-off of release-8 (PASS); ring skew by flat timing in
+       release-8's own checks, 19.7 / 16.1 / 17.7 ps at SS, TT and FF
    * - CR-2
      - low
      - The register trunk's delay steps drive both halves, 2 x 94.9 um of
        wire, 56 to 68 ps of slew on M4 and M5 by the review's model.
      - None in the plan. The steps are BUFx12f, and the estimate of the
        built tree gives 42.8 ps of slew at the last step at SS.
-     - cluster-tree-1; clock slew in the cluster's sign-off
+     - cluster-tree-1; clock slew in the cluster's sign-off of release-8
+       (PASS)
    * - CR-3
      - low
      - ``scan_en`` in functional mode: 450 ps outside the cluster and the
@@ -360,7 +370,7 @@ are the review's estimates, not run results.
      - None needed. The cluster's functional SDC holds ``scan_en`` low by
        case analysis (a written exception), so functional mode times no
        shift path at the top. Shift is timed in scan shift mode at 10 ns.
-     - cluster sign-off, scan shift mode
+     - cluster sign-off of release-8, scan shift mode (PASS)
    * - CR-4
      - low
      - A lockup latch at a tile's exit is clocked by the top, so the tile's
@@ -370,23 +380,30 @@ are the review's estimates, not run results.
        on the register taps nearest them, like the other free registers,
        and hold repair buffers what remains. Those buffers are counted with
        the scan hold buffers.
-     - hold at FF in the cluster's sign-off; the hold buffer counts of the
-       tree and route stages
+     - hold at FF in the cluster's sign-off of release-8 (+5.5 ps);
+       the hold buffer counts of the tree and route stages (release-8:
+       469 at the tree, 590 after global route)
    * - CR-5
      - low
      - The ring skew check takes one register pair per ring path, the
        timer's worst, so ``ring_inject``'s 79 other stop registers are not
        measured, and they differ by the stop's spread of a few ps.
-     - Not changed. The stops' own spread is reported by the tree stage
-       (2.6 ps at most in cluster-tree-1).
-     - listed as a weakness of the own flat timing check
+     - None needed: the case does not hold. The flat check times a pair
+       for every stop register that ``ring_inject`` reaches and fails a
+       tile whose ``ring_inject`` group has other than 80 pairs
+       (``scripts/flat_timing.tcl``, read for this entry; its ring-paths
+       item counted 3,792 pairs in release-7 and release-8). Since release
+       1.1 the back end balances each tile on the same pairs, the 80 of
+       ``ring_inject`` included.
+     - ring-paths and ring-skew items of flat timing in release-8's own
+       checks
    * - CR-6
      - note
      - Stops 3 and 4, and 11 and 12, sit in different halves of the trunk,
        so their hop shares only the trunk above the centre, about 11 ps of
        hold derate at FF against 6 to 8 ps for hops within a half.
      - None in the structure. Hold repair covers those hops.
-     - hold at FF in the cluster's sign-off
+     - hold at FF in the cluster's sign-off of release-8 (+5.5 ps)
    * - CR-7
      - high
      - Found in cluster-route-7, not by the review. Detailed routing
@@ -400,5 +417,8 @@ are the review's estimates, not run results.
        it chooses the early tiles, routes all new buffers with its
        electrical repair, and trims the flavours of the taps' last buffers
        and the tiles' delay buffers after the reroute.
-     - cluster-route-7's ECO (see runs/cluster-tree-1.rst); flat timing's
-       ring skew in the own checks
+     - cluster-route-7's ECO (see runs/cluster-tree-1.rst); release-7,
+       whose ECO still left tiles 1 and 15 at 32.4 ps by flat timing when
+       two taps' steps came out later than predicted, and the ring trim
+       after the reroute that followed (runs/cluster-eco-ring-1.rst);
+       release-8's flat ring skew, 19.7 / 16.1 / 17.7 ps at SS, TT and FF

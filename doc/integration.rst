@@ -170,19 +170,28 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin
-(release-4, the release run of 1.0, in ps, rise):
+(release-8 at 5e60db5, the release run of 1.1, in ps, rise, as the views
+of ``make cluster-views-final`` write them):
 
 =========  =================  =================  =================
 clock      SS min / max       TT min / max       FF min / max
 =========  =================  =================  =================
-``clk``    333.0 / 260.9      260.8 / 203.8      220.3 / 171.8
-``cfg_clk`` 44.6 / 50.7       34.0 / 38.6        28.0 / 32.0
+``clk``    270.3 / 306.1      215.0 / 242.0      183.5 / 205.0
+``cfg_clk`` 44.4 / 51.0       33.8 / 38.8        27.8 / 32.2
 =========  =================  =================  =================
 
-For ``clk`` the view's minimum exceeds its maximum, which is not
-explained; sign-off measures the mean insertion over the top's registers at
-421.5 ps at SS (cluster-signoff-10). The port budgets below count from the
-mean arrival at the registers, so the SoC clock tree should allow for it.
+The own clock tree check measures the insertion over the top's 2,760
+``clk`` registers at 507.3 ps at SS, 389.6 ps at TT and 322.9 ps at
+FF (mean), with 29.8, 25.4 and 27.0 ps of skew; sign-off reads the
+mean arrival at 508.3 ps at SS and a clock skew of 71.6 ps, whose span
+beyond those registers was not examined (see the README, Open). The
+view's own clock tree paths lie some 200 ps below the registers'
+arrivals; that was not examined either. The port
+budgets below count from the mean arrival at the registers, so the SoC
+clock tree should allow for it. Inside the cluster, each tile's own view
+gives its clock tree paths as 162.7 to 214.2 ps at SS, 121.1 to 159.8 ps at
+TT and 97.4 to 134.2 ps at FF, with its ring port registers at 205.4 to
+210.6, 150.8 to 157.8 and 120.1 to 127.5 ps (latest arrivals).
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +287,13 @@ and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 32 ``VDD`` and 21
 the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
-own. On the workload at TT the cluster draws 41.6 mW, 32.1 mW of it in the
-tiles, and the static drop is 1.02% at the tile pins and the top's cells
-(cluster-signoff-10, release-4), with 0.17% inside a tile
-(tile-signoff-9).
+own. On the workload at TT the cluster draws 39.63 mW, 31.59 mW of it in
+the tiles (1.974 mW each), and the static drop is 0.74% at the tile pins
+and the top's cells, with 0.16% inside a tile (release-8's sign-off). By
+group of cells (``make power-breakdown``, release-8): a tile's clock
+network 0.699 mW, registers 0.460 mW, logic 0.803 mW and hold buffers
+0.012 mW; the top's clock network 2.131 mW, registers 3.166 mW, logic
+2.617 mW and hold buffers 0.125 mW.
 
 Programming
 -----------
@@ -359,18 +371,15 @@ applied later, so the host must repeat it after the stop.
 Open items at hand-off
 ----------------------
 
-The views come from release-4's build (runs/release-4.rst), the release
-run of 1.0: ``make signoff`` from an empty build at ef9f1a8, with SIGNOFF
-PASS at both levels (tile-signoff-9, cluster-signoff-10) and every own
-check passing (own-checks-8). Nothing stands on the pending list. What
-the integrator should still know:
+The views come from release-8's build (runs/release-8.rst), the release
+run of 1.1: ``make signoff`` from an empty build at 5e60db5, with SIGNOFF
+PASS at both levels and every own check passing. The pending list holds
+release 1.1's power target and its top clock skew target by sign-off's
+figure (see the README, Open). What the integrator should still know:
 
-* Ring skew by flat timing: 23.6 ps at SS, 25.5 ps at TT and 28.2 ps at FF
-  against 30 ps, the worst between tile 3's ``ring_out`` registers and
-  stop 3 at FF (own-checks-8). Sign-off times the tiles by their views and
-  does not see it; the margin at FF is small.
-* The margins at FF are small: hold +3.9 ps at the cluster (+8.1 ps at
-  its inputs by the read-back of these views), +3.3 ps by flat timing, and
-  +4.8 ps in the tile.
-* For ``clk`` the cluster view's minimum clock tree path exceeds its
-  maximum (above).
+* Ring skew by flat timing: 19.7 ps at SS, 16.1 ps at TT and 17.7 ps at FF
+  against 30 ps, the worst between tile 1's ``ring_out`` registers and
+  stop 1 at SS. Sign-off times the tiles by their views and does not see
+  it.
+* The margins at FF are small: hold +5.5 ps at the cluster, +4.8 ps at its inputs by the read-back of these views,
+  +4.8 ps by flat timing, and +5.96 ps in the tile.

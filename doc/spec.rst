@@ -1058,36 +1058,35 @@ is repaired after the clock tree.
 Final sizes and margins
 -----------------------
 
-The figures below come from the release run of release 1.0 (release-4 at
-ef9f1a8, runs/release-4.rst): ``make signoff`` from an empty build, with
-the tile's whole sign-off (tile-signoff-9), the cluster's
-(cluster-signoff-10), both SIGNOFF PASS, and the own checks on their
-outputs (own-checks-8). The column for release-1 is its cluster with the
-ECO at df12ace (cluster-signoff-8), with the ring skew as flat timing
-reads it since ef9f1a8 (own-checks-7, on release-3's outputs, which equal
-those figures); its tile is release-4's byte for byte.
+The figures below come from the release run of release 1.1 (release-8 at
+5e60db5, runs/release-8.rst): ``make signoff`` from an empty build, with the
+tile's and the cluster's whole sign-off, both SIGNOFF PASS, and the own
+checks on their outputs. The column for release-4 (ef9f1a8) is release
+1.0's cluster; release-4's tile had 18,694 placed cells, 2,693.0 um2,
+67.3% utilization, setup +10.7 ps and hold +4.8 ps.
 
 ======================================  ===================  ===================  ===================
-figure                                  tile                 cluster, release-4   cluster, release-1
+figure                                  tile, release-8      cluster, release-8   cluster, release-4
 ======================================  ===================  ===================  ===================
 outline (um)                            90.936 x 45.36       194.928 x 393.930    194.928 x 393.930
 die area (um2)                          4,124.9              76,788               76,788
-placed cells                            18,694               16,220 of the top    16,205 of the top
-cell area (um2)                         2,693.0              2,270.1              2,269.0
-utilization                             67.3% (61.3% placed) 89.2% with the tiles 89.2% with the tiles
+placed cells                            17,566               13,814 of the top    16,220 of the top
+cell area (um2)                         2,601.1              2,050.6              2,270.1
+utilization                             65.0% (61% placed)   88.9% with the tiles 89.2% with the tiles
 channels between tiles                  -                    2.064 um             2.064 um
-clock insertion at SS                   214.0 ps mean        421.5 ps             422.5 ps
-clock skew at SS                        45.3 ps              118.8 ps             123.3 ps
-setup WNS at SS, func                   +10.7 ps             +6.7 ps              +6.6 ps
-setup WNS at TT and FF, func            +180.4, +266.8 ps    +156.3, +221.4 ps    +156.7, +222.7 ps
-hold WNS at FF, TT and SS               +4.8, +13.1, +16.8   +3.9, +20.0, +26.1   +3.9, +18.6, +21.4
-setup WNS at SS, scan_shift             +6,400 ps            +4,660 ps            +4,657 ps
-IR drop                                 0.17%                1.02%                1.03%
-power on the workload at TT             2.01 mW              41.6 mW              41.6 mW
-ring skew by flat timing                -                    23.6 SS, 25.5 TT,    24.5 SS, 23.8 TT,
-                                                             28.2 FF              29.4 FF
+clock insertion at SS                   215.4 ps mean        508.3 ps             421.5 ps
+clock skew at SS                        37.1 ps              71.6 ps              118.8 ps
+setup WNS at SS, func                   +13.25 ps            +16.8 ps             +6.7 ps
+setup WNS at TT and FF, func            +182.2, +270.6 ps    +164.8, +226.8 ps    +156.3, +221.4 ps
+hold WNS at FF, TT and SS               +5.96, +11.2, +15.6  +5.5, +12.4, +20.8   +3.9, +20.0, +26.1
+IR drop                                 0.16%                0.74%                1.02%
+power on the workload at TT             1.97 mW              39.63 mW             41.6 mW
+ring skew by flat timing                -                    19.7 SS, 16.1 TT,    23.6 SS, 25.5 TT,
+                                                             17.7 FF              28.2 FF
 layout rules                            clean                clean                clean
 ======================================  ===================  ===================  ===================
 
-The clock figures are sign-off's over each level's own registers; the
-tile's ring port registers arrive at 198.6 to 203.5 ps at SS in its view.
+The clock figures are sign-off's. The own clock tree check reads the top's
+2,760 ``clk`` registers at 507.3 ps of insertion and 29.8 ps of skew at SS;
+what sign-off's 71.6 ps spans beyond them was not examined. The tile's
+ring port registers arrive at 205.4 to 210.6 ps at SS in its view.

@@ -635,3 +635,14 @@ clocks, so their hold figures are for information only.
      -
      -
      - cluster-eco-ring-1.rst
+   * - release-8
+     - 5e60db5
+     - both
+     - release 1.1: make signoff from an empty build, 1 h 57 min: SIGNOFF PASS at both levels and every own check; flat ring skew 19.7 / 16.1 / 17.7 ps; top tree 29.8 ps (own check), 71.6 ps (sign-off) at SS; hold buffers tile 420, top 590; 39.63 mW
+     - tile +13.25, cluster +16.8
+     -
+     - tile +5.96, cluster +5.5
+     - 0
+     - 0
+     - tile 2,601.1, top 2,050.6
+     - release-8.rst

@@ -8,43 +8,69 @@ samples, each tile applies fine steering and apodization to its four
 channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
 four beams per frame, one beam every 16 cycles at full rate.
 
-![signed-off cluster, release-4 at ef9f1a8](runs/release-4.png)
+![signed-off cluster, release-8 at 5e60db5](runs/release-8.png)
 
-Both levels are signed off in one run: `make signoff` from a clean
-checkout at ef9f1a8 with an empty build (release-4, runs/release-4.rst)
-took the tile and the cluster to GDS, gave SIGNOFF PASS from the installed
-`signoff` command at both levels (tile-signoff-9, cluster-signoff-10), and
-then passed every one of the project's own checks (own-checks-8), the ring
-skew by flat timing included. The run before it, release-3 at 5972396,
-also passed both sign-offs; its only miss was flat timing's ring skew at
-FF, a fault of that check which ef9f1a8 mends (runs/release-3.rst). Release
-1.0 is release-4's design (see Release). What stays open is listed under
-`Open`.
+Release 1.1 is commit 5e60db5, built and signed off by release-8
+(runs/release-8.rst): `make signoff` from a clean clone of that commit with
+an empty build took the tile and the cluster to GDS, gave SIGNOFF PASS from
+the installed `signoff` command at both levels, and then passed every one
+of the project's own checks, the ring skew by flat timing included, in
+1 hour 57 minutes (7,037 s). Release 1.0 is commit 460d5ba, whose flow is that of ef9f1a8
+and whose run is release-4 (runs/release-4.rst); a checkout of either commit
+rebuilds its release with the command under Release. The repository keeps
+no tags, so a release is named by its commit and its run. What stays open
+is listed under `Open`.
 
 ## Targets
 
-Figures from release-4 at ef9f1a8: the tile from tile-signoff-9, the
-cluster from cluster-signoff-10, flat and own-check figures from
-own-checks-8, all in that run.
+Figures from release-8 at 5e60db5: sign-off's figures of the tile and the
+cluster, and the own checks on sign-off's outputs, all in that run, beside
+release-4's (release 1.0).
 
-| target | specification | measured | run, commit |
+| target | specification | release-8 (release 1.1) | release-4 (release 1.0) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +10.7 ps, hold +4.8 ps; cluster setup +6.7 ps, hold +3.9 ps (sign-off, extracted, both modes, SS to FF) | tile-signoff-9, cluster-signoff-10 (release-4, ef9f1a8) |
-| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 18,694 placed in the final tile | tile-signoff-9, ef9f1a8 |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 16,220 placed | cluster-signoff-10, ef9f1a8 |
-| cells in all | about 415,000 | 265,839 logic cells; about 315,000 placed (16 x 18,694 + 16,220) | cluster-signoff-10, ef9f1a8 |
-| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 (194.928 x 393.930 um) | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
-| tile utilization | 62% | 61.3% placed with scan; 67.3% in the final tile with its clock tree and hold buffers | release-4, ef9f1a8 |
-| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | own-checks-8, ef9f1a8 |
-| channels between tiles | at most 8 um | 2.064 um | own-checks-8, ef9f1a8 |
-| SLVT share | at most 35% at each level | tile 1.05%, top 1.39% | own-checks-8, ef9f1a8 |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | release-4, ef9f1a8 |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.17%; top 1.02% on the planned bumps | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
-| ring skew, stop register to tile port register | at most 30 ps | 23.6 ps at SS, 25.5 ps at TT, 28.2 ps at FF (tile 3) | own-checks-8, ef9f1a8 |
-| power | none set | 41.6 mW on the workload at TT, 32.1 mW of it in the tiles | cluster-signoff-10, ef9f1a8 |
-| layout rules | no violation | 0 router and 0 DRC markers at both levels | tile-signoff-9, cluster-signoff-10, ef9f1a8 |
-| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels in release-4, and every own check | release-4, ef9f1a8 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +13.25 ps, hold +5.96 ps; cluster setup +16.8 ps, hold +5.5 ps (sign-off, extracted, both modes, SS to FF) | tile +10.7 / +4.8 ps, cluster +6.7 / +3.9 ps |
+| throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | 16.0 cycles |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 17,566 placed in the final tile | 15,890 logic cells; 18,694 placed |
+| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 13,814 placed | 11,599; 16,220 placed |
+| cells in all | about 415,000 | 265,839 logic cells; 294,886 in the flat design (16 x 17,566 + 13,814, flat timing's count) | 265,839; about 315,000 placed |
+| outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 (194.928 x 393.930 um) | the same |
+| tile utilization | 62% | 61% placed with scan; 65.0% in the final tile with its clock tree and hold buffers | 61.3% placed; 67.3% final |
+| scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | passes |
+| channels between tiles | at most 8 um | 2.064 um | 2.064 um |
+| SLVT share | at most 35% at each level | tile 0.93%, top 1.51% | tile 1.05%, top 1.39% |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | the same |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.16%; top 0.74% on the planned bumps | tile 0.17%, top 1.02% |
+| ring skew, stop register to tile port register | at most 30 ps | 19.7 ps at SS, 16.1 ps at TT, 17.7 ps at FF (tile 1 at SS) | 23.6 / 25.5 / 28.2 ps at SS / TT / FF |
+| power | none set | 39.63 mW on the workload at TT, 31.59 mW of it in the tiles | 41.6 mW, 32.1 mW in the tiles |
+| layout rules | no violation | 0 router and 0 DRC markers at both levels | the same |
+| sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels, and every own check | the same |
+
+Release 1.1's own targets (clock trees, hold buffers and power), each
+from release-8:
+
+| figure | release-4 | target | release-8 | met |
+|---|---|---|---|---|
+| top register tree at SS | 421.5 ps insertion, 118.8 ps skew (sign-off) | skew at most 60 ps, insertion reported | sign-off: 508.3 ps mean arrival, 71.6 ps skew; own clock tree check over the top's 2,760 `clk` registers: 507.3 ps insertion, 29.8 ps skew | by the own check; not by sign-off's figure (pending) |
+| ring skew, SS / TT / FF | 23.6 / 25.5 / 28.2 ps | at most 25 ps at every corner | 19.7 / 16.1 / 17.7 ps | yes |
+| hold buffers in the top, all stages | about 2,400 | at most 1,200 | 590 (469 at the tree, 121 at global route, 0 in the ECO); 402 end at scan inputs | yes |
+| hold buffers in a tile, all stages | about 1,330 | at most 665, scan share stated | 420 (407 at the tree, 13 at global route); 89 end at scan inputs in the final netlist | yes |
+| power on the workload at TT | 41.6 mW | at most 39.5 mW, broken down | 39.63 mW (breakdown under Power below) | no |
+| setup at SS, hold at FF | tile +10.7 / +4.8 ps, cluster +6.7 / +3.9 ps | positive, no level more than 5 ps below its setup | tile +13.25 / +5.96 ps, cluster +16.8 / +5.5 ps | yes |
+| two tree stages from one database | differ in four cells | equal | release-7 and release-8 ran the cluster's tree stage on byte-identical placed databases and wrote byte-identical 5_1_tree.odb, 5_1_cts.odb and scan chains | yes |
+| release run time | 2 h 38 min (release-4, beside another run) | shorter | 1 hour 57 minutes (7,037 s) | yes |
+
+Power on the workload at TT by group of cells (`make power-breakdown`, on
+sign-off's activity and parasitics; release-4's groups are sign-off's,
+which count hold buffers with the logic):
+
+| group | tile, release-4 | tile, release-8 | top, release-4 | top, release-8 |
+|---|---|---|---|---|
+| clock network | 0.742 mW | 0.699 mW (540 cells) | 3.51 mW | 2.131 (311 cells) mW |
+| registers | 0.450 mW | 0.460 mW (2,791) | 3.17 mW | 3.166 (2,847) mW |
+| logic | 0.814 mW with hold buffers | 0.803 mW (13,815) | 2.86 mW with hold buffers | 2.617 (10,066) mW |
+| hold buffers | in logic | 0.012 mW (420) | in logic | 0.125 mW (590) |
+| total | 2.006 mW | 1.974 mW | 9.55 mW beside the tiles | 8.040 mW beside the tiles |
 
 ## Test
 
@@ -73,11 +99,22 @@ those views beside it, then the cluster's whole `signoff run` and last the
 project's own checks on the netlists and parasitics that sign-off wrote
 (`make own-checks OWN_FROM=signoff`). `SIGNOFF_RECORD=--record` has both
 sign-offs write their figures to `runs/signoff.csv` in place of comparing
-them, for a run whose figures move. Pin the thread counts, for example
-`THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6`.
+them, for a run whose figures move. Pin the thread counts; release 1.1
+was run with `THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6 TILE_ROUTE_THREADS=14`.
 
 The repository keeps no tags, so a release is named by its commit and
-its run. Release 1.0 is commit 460d5ba, which records release-4 and
+its run. Release 1.1 is commit 5e60db5: release-8 (runs/release-8.rst) ran
+the command above with those thread counts from a clean clone of it with
+an empty build, alone on the machine's 15 cores except in its first
+37 minutes, which ran beside the end of release-7. It took 1 hour 57 minutes (7,037 s):
+the tile 35 minutes to its final views (detailed route on 14 threads),
+the cluster 30 minutes more to its views after the ECO (detailed route 8 minutes on 8 threads, the ECO with its route from the guides 14 minutes), its sign-off 31 minutes and the own checks 21. The commits after 5e60db5 change only documents, run
+records and `signoff/pending`. Release-7 at df5e666 (runs/release-7.rst),
+the run before it, built the same tile and the same cluster up to the
+ECO's reroute; its ECO left tiles 1 and 15 at 32.4 ps by flat timing, which
+5e60db5 mends (runs/cluster-eco-ring-1.rst).
+
+Release 1.0 is commit 460d5ba, which records release-4 and
 brings these documents to its figures. Its flow,
 constraints, RTL and scripts are those of ef9f1a8 (only comments in
 `scripts/flat_timing.tcl` differ), at which release-4 (runs/release-4.rst) ran the
@@ -103,9 +140,11 @@ ECO's SPEF, and the SDC of each mode and corner written by the timer with
 every port budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
 reads every view back in fresh KLayout and OpenSTA sessions
 (`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
-It ran at ef9f1a8 on release-4's build in 6 minutes, and both read-backs
-pass (runs/release-4.rst): the cluster's LEF and GDS agree on 210 pins and
-402 shapes, and its ports hold +8.1 ps at FF.
+It ran on release-8's build after that run, and both read-backs pass
+(runs/release-8.rst): the cluster's LEF and GDS agree on 210 pins and 402
+shapes, and its ports hold +4.8 ps at FF. It left the tile's views as
+`make signoff` wrote them (their files kept their times), so it no longer
+writes them again.
 
 Other targets:
 
@@ -159,62 +198,39 @@ installed.
 
 ## Open
 
-`signoff/pending` holds two rows: the ring skew of release-6 and the
-missing release run of release 1.1.
+`signoff/pending` holds two rows: release 1.1's power target (`rxbf_cluster_power`) and its top register tree skew by sign-off's figure (`rxbf_cluster_clock_skew`); the ring skew row and the release run row of release-6 were taken off on release-8.
 
-Release 1.1 (clock trees, hold buffers and power at both levels) is not
-released. Its last release run, release-6 at 302d0ea
-(runs/release-6.rst), gave SIGNOFF PASS at both levels, a top register
-tree of 517.6 ps insertion and 41.0 ps skew at SS, 420 hold buffers a tile
-(82 on scan paths) and about 594 in the top, and a tile of 1.975 mW on the
-workload at TT; but flat timing read the ring skew at 30.8 ps at SS on
-tile 6's `ring_inject` register against the limit of 30 ps, so one own
-check fails and release 1.0 stands. The cluster ECO now balances each tile
-on its ring register pairs; on a rebuild of 302d0ea it left 28.8 ps at SS
-by its own report (cluster-eco-pairs-1 at 2af1b5d), not yet the release target of 25 ps, and neither flat
-timing nor a release run has been made with it. The tree stage of the
-cluster, run twice from release-6's placed database at 8 threads, wrote
-byte-identical databases and scan chains (runs/repeat-1.rst).
-
-
-At release 1.0 nothing stood in `signoff/pending`: its last two rows,
-the ring skew and the release run, were taken off on release-4 at ef9f1a8 (ring skew 28.2 ps
-at FF in own-checks-8; SIGNOFF PASS at both levels in one run). What the
-record still shows:
-
-- Ring skew margin. Flat timing reads 28.2 ps at FF on tile 3 against
-  30 ps (own-checks-8), and 29.4 ps on release-3's layout. The cluster's
-  back end balances each tile at FF with the fast corner's earliest
-  arrivals but the view's ring port figure from the latest ones, which run
-  some 6% longer inside the tile, so it leaves the tiles early at FF (on
-  release-1's layout the delay that would centre a tile is +7.7 ps on
-  average at FF, +3.3 ps at SS), and the ECO can only swap the flavours of
-  the delay buffers already in front of a tile (design review RR-5). Four
-  attempts on the tree are recorded (cluster-route-2 88.5 ps,
-  cluster-route-4 61.8 ps, cluster-route-5 38.2 ps at FF, release-1 with
-  `ring_inject` on the gated ring port clock), and the check's own fix
-  at ef9f1a8 (RR-4) moved the reading at FF on one layout from 33.1 to
-  29.4 ps.
-- Repeatability. release-3 and release-4 built the same tile byte for
-  byte, but the cluster's tree stage put four cells in the other
-  orientation with the same inputs. The cause was the tree repair's
-  mirroring step; without it the stage repeats (runs/repeat-1.rst), which
-  no release has yet carried.
-- `make handoff` after `make signoff` writes the tile's views again (a
-  minute, the same bytes): the cluster's view stage gives its prerequisites
-  its own stage settings, so the tile's view stamp differs when make
-  reaches it from the cluster's side.
-- The cluster's hold after extraction: -25.4 ps at FF where global route
-  read +15.0 ps, on paths from the beam output registers into the output
-  FIFO, whose entry clock gates hang behind a long clock wire (design
-  review RR-1). The ECO mends it with 176 delay buffers and a route of the
-  whole cluster from its guides (hold +3.9 ps); the wire itself is not
-  treated before routing.
-- The ECO's electrical repair runs once, on the final stage's layout; the
-  layout that it routes anew is only reported on.
-- The tile's final utilization is 67.3%: the specification's 62% is met at
-  placement (61.3%), and the clock tree and hold buffers add the rest.
+- Power. Release 1.1's target of 39.5 mW on the workload at TT is missed:
+  39.63 mW in release-8 (39.63 mW in release-7), from 41.6 mW in
+  release-4. Two of the job's changes recovered it: the scripted top clock
+  tree (the top's clock network from 3.51 to about 2.13 mW) and hold repair
+  at its cause (hold buffers from about 21,000 in the cluster to about
+  7,300, 0.20 mW in release-8's tiles and 0.12 mW in its top). The tiles
+  take 31.59 mW of the total, 0.699 mW each in their clock network and
+  0.460 mW in their registers, so a third attempt belongs in the tile, for
+  example a clock tree with smaller leaf buffers or clock gates on the ring
+  port's registers; none was made.
+- Top register tree skew. Sign-off's clock skew figure of the cluster reads
+  71.6 ps in release-8 (69.4 ps in release-7) against release 1.1's target
+  of 60 ps; release-4's 118.8 ps was this figure. The own clock tree check,
+  over the top's 2,760 `clk` registers, reads 29.8 ps at SS, 25.4 ps at TT
+  and 27.0 ps at FF. What sign-off's figure spans beyond those registers
+  was not examined. One attempt (the scripted tree) stands against this
+  target.
+- The tile's tree stage picks the flavour of its `ring_inject` delay
+  buffer on estimates that `replace_cell` has dropped (see
+  runs/cluster-tree-pairs-1.rst); the cluster's picks estimate the swapped
+  nets again, the tile's was left as release 1.0 built it, so that the
+  tile repeats.
+- The ECO's ring trim lets a tap's registers end up to 14 ps from the
+  taps' target when its stops take faster flavours for their tiles
+  (rows 0 and 1 in release-8, runs/cluster-eco-ring-1.rst).
+- The tile's final utilization is 65.0%: the specification's 62% is met at
+  placement (61%), and the clock tree and hold buffers add the rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
-  cluster holds about 315,000 placed cells rather than 415,000.
+  cluster holds about 295,000 cells rather than 415,000.
 - The tree and route stages of the two levels still repeat their repair
-  steps (`duplicates`).
+  steps (`duplicates` lists `flow/cluster_route.tcl` against
+  `flow/route.tcl`), and two test helpers share their shape
+  (`scripts/test_power_breakdown.py` with `test_flat_timing.py` and
+  `test_handoff_readback.py`).
