@@ -87,7 +87,7 @@ the floorplan and scan targets with `scripts/check_floorplan.py`. The shift
 simulation, the four-state simulation and the floorplan check are each shown
 failing on a broken input. The cluster's goals, which now include its
 outline, need a layout and are judged by the whole sign-off only. CI took
-8 minutes 50 seconds on a clean clone of 4c40f30 with an empty HOME.
+8 minutes 35 seconds on a clean clone of 373bd3e with an empty HOME.
 
 ## Release
 
