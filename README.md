@@ -204,8 +204,8 @@ installed.
   39.63 mW in release-8 (39.63 mW in release-7), from 41.6 mW in
   release-4. Two of the job's changes recovered it: the scripted top clock
   tree (the top's clock network from 3.51 to about 2.13 mW) and hold repair
-  at its cause (hold buffers from about 21,000 in the cluster to about
-  7,300, 0.20 mW in release-8's tiles and 0.12 mW in its top). The tiles
+  at its cause (hold buffers from about 23,700 in the cluster,
+  16 x 1,330 + 2,400, to 7,310, 0.20 mW in release-8's tiles and 0.12 mW in its top). The tiles
   take 31.59 mW of the total, 0.699 mW each in their clock network and
   0.460 mW in their registers, so a third attempt belongs in the tile, for
   example a clock tree with smaller leaf buffers or clock gates on the ring
@@ -220,7 +220,7 @@ installed.
 - The tile's tree stage picks the flavour of its `ring_inject` delay
   buffer on estimates that `replace_cell` has dropped (see
   runs/cluster-tree-pairs-1.rst); the cluster's picks estimate the swapped
-  nets again, the tile's was left as release 1.0 built it, so that the
+  nets again, the tile's was left as release-6 built it, so that the
   tile repeats.
 - The ECO's ring trim lets a tap's registers end up to 14 ps from the
   taps' target when its stops take faster flavours for their tiles
