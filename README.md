@@ -47,7 +47,7 @@ release-4's (release 1.0).
 | sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels, and every own check | the same |
 
 Release 1.1's own targets (clock trees, hold buffers and power), each
-from release-8:
+from release-8 at 5e60db5, beside release-4 at ef9f1a8:
 
 | figure | release-4 | target | release-8 | met |
 |---|---|---|---|---|
@@ -57,11 +57,12 @@ from release-8:
 | hold buffers in a tile, all stages | about 1,330 | at most 665, scan share stated | 420 (407 at the tree, 13 at global route); 89 end at scan inputs in the final netlist | yes |
 | power on the workload at TT | 41.6 mW | at most 39.5 mW, broken down | 39.63 mW (breakdown under Power below) | no |
 | setup at SS, hold at FF | tile +10.7 / +4.8 ps, cluster +6.7 / +3.9 ps | positive, no level more than 5 ps below its setup | tile +13.25 / +5.96 ps, cluster +16.8 / +5.5 ps | yes |
-| two tree stages from one database | differ in four cells | equal | release-7 and release-8 ran the cluster's tree stage on byte-identical placed databases and wrote byte-identical 5_1_tree.odb, 5_1_cts.odb and scan chains | yes |
+| two tree stages from one database | differ in four cells | equal | release-7 (df5e666) and release-8 (5e60db5) ran the cluster's tree stage on byte-identical placed databases and wrote byte-identical 5_1_tree.odb, 5_1_cts.odb and scan chains | yes |
 | release run time | 2 h 38 min (release-4, beside another run) | shorter | 1 hour 57 minutes (7,037 s) | yes |
 
 Power on the workload at TT by group of cells (`make power-breakdown`, on
-sign-off's activity and parasitics; release-4's groups are sign-off's,
+sign-off's activity and parasitics, release-8 at 5e60db5; release-4's
+(ef9f1a8) groups are sign-off's,
 which count hold buffers with the logic):
 
 | group | tile, release-4 | tile, release-8 | top, release-4 | top, release-8 |
@@ -140,7 +141,7 @@ ECO's SPEF, and the SDC of each mode and corner written by the timer with
 every port budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
 reads every view back in fresh KLayout and OpenSTA sessions
 (`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
-It ran on release-8's build after that run, and both read-backs pass
+It ran on release-8's build (5e60db5) after that run, and both read-backs pass
 (runs/release-8.rst): the cluster's LEF and GDS agree on 210 pins and 402
 shapes, and its ports hold +4.8 ps at FF. It left the tile's views as
 `make signoff` wrote them (their files kept their times), so it no longer
@@ -198,35 +199,37 @@ installed.
 
 ## Open
 
-`signoff/pending` holds two rows: release 1.1's power target (`rxbf_cluster_power`) and its top register tree skew by sign-off's figure (`rxbf_cluster_clock_skew`); the ring skew row and the release run row of release-6 were taken off on release-8.
+`signoff/pending` holds two rows: release 1.1's power target (`rxbf_cluster_power`) and its top register tree skew by sign-off's figure (`rxbf_cluster_clock_skew`); the ring skew row and the release run row of release-6 (302d0ea) were taken off on release-8 (5e60db5).
 
 - Power. Release 1.1's target of 39.5 mW on the workload at TT is missed:
-  39.63 mW in release-8 (39.63 mW in release-7), from 41.6 mW in
-  release-4. Two of the job's changes recovered it: the scripted top clock
+  39.63 mW in release-8 at 5e60db5 (39.63 mW in release-7 at df5e666),
+  from 41.6 mW in release-4 at ef9f1a8. Two of the job's changes recovered it: the scripted top clock
   tree (the top's clock network from 3.51 to about 2.13 mW) and hold repair
   at its cause (hold buffers from about 23,700 in the cluster,
-  16 x 1,330 + 2,400, to 7,310, 0.20 mW in release-8's tiles and 0.12 mW in its top). The tiles
+  16 x 1,330 + 2,400, to 7,310, 0.20 mW in release-8's tiles and 0.12 mW in its top, 5e60db5). The tiles
   take 31.59 mW of the total, 0.699 mW each in their clock network and
   0.460 mW in their registers, so a third attempt belongs in the tile, for
   example a clock tree with smaller leaf buffers or clock gates on the ring
   port's registers; none was made.
 - Top register tree skew. Sign-off's clock skew figure of the cluster reads
-  71.6 ps in release-8 (69.4 ps in release-7) against release 1.1's target
-  of 60 ps; release-4's 118.8 ps was this figure. The own clock tree check,
+  71.6 ps in release-8 at 5e60db5 (69.4 ps in release-7 at df5e666)
+  against release 1.1's target of 60 ps; release-4's 118.8 ps (ef9f1a8)
+  was this figure. The own clock tree check,
   over the top's 2,760 `clk` registers, reads 29.8 ps at SS, 25.4 ps at TT
-  and 27.0 ps at FF. What sign-off's figure spans beyond those registers
+  and 27.0 ps at FF (release-8, 5e60db5). What sign-off's figure spans beyond those registers
   was not examined. One attempt (the scripted tree) stands against this
   target.
 - The tile's tree stage picks the flavour of its `ring_inject` delay
   buffer on estimates that `replace_cell` has dropped (see
   runs/cluster-tree-pairs-1.rst); the cluster's picks estimate the swapped
-  nets again, the tile's was left as release-6 built it, so that the
+  nets again, the tile's was left as release-6 (302d0ea) built it, so that the
   tile repeats.
 - The ECO's ring trim lets a tap's registers end up to 14 ps from the
   taps' target when its stops take faster flavours for their tiles
-  (rows 0 and 1 in release-8, runs/cluster-eco-ring-1.rst).
-- The tile's final utilization is 65.0%: the specification's 62% is met at
-  placement (61%), and the clock tree and hold buffers add the rest.
+  (up to 13.9 ps, row 0, in release-8 at 5e60db5;
+  runs/cluster-eco-ring-1.rst).
+- The tile's final utilization is 65.0% in release-8 at 5e60db5: the
+  specification's 62% is met at placement (61%), and the clock tree and hold buffers add the rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
   cluster holds about 295,000 cells rather than 415,000.
 - The tree and route stages of the two levels still repeat their repair
