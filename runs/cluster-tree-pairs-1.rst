@@ -105,6 +105,7 @@ stayed at 2.6 ps at most. The tiles are left early on purpose: extraction
 moves the stops by 10 to 20 ps, and the ECO can delay a tile by a buffer
 or, by flavours, move it a few ps either way.
 
-This record covers the tree stage only. Global route, detailed routing,
-the ECO and flat timing of this change were run in the release run that
-follows it.
+This record covers the tree stage only. The same build was taken on
+through routing and the ECO in cluster-eco-ring-1, and release-7 (df5e666)
+built the same layout from an empty build: its routed cluster before the
+ECO (6_final.odb, byte-identical to this build's) is release-7.png.
