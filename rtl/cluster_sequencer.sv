@@ -37,8 +37,9 @@ module cluster_sequencer (
   input  logic        beam_written
 );
 
-  // Samples that cover the three committed edges and the one being decided
-  localparam logic [3:0] SAMPLE_MARGIN = 4'd4;
+  // Samples that a start needs, one for each of the three edges that may
+  // pass after a stall is decided and one for the start edge
+  localparam logic [3:0] START_SAMPLES = 4'd4;
 
   // Beams that the output FIFO must still be able to take
   localparam logic [2:0] BACKLOG_LIMIT = 3'd3;
@@ -75,6 +76,7 @@ module cluster_sequencer (
   logic        frame_end;
   logic        frame_last;
   logic        fifo_short;
+  logic        fifo_behind;
   logic [2:0]  backlog;
   logic        output_busy;
   logic        drain_done;
@@ -100,7 +102,12 @@ module cluster_sequencer (
 
   // Conditions
   assign frame_end = sampled & (channel == 6'd0);
-  assign fifo_short = fifo_count < SAMPLE_MARGIN;
+  assign fifo_short = fifo_count < START_SAMPLES;
+  // While running we stall only when the committed edges will take every
+  // sample held. A fixed margin would strand the last samples of a frame
+  // whose tail arrives slowly, and its boundary, where RUN is checked, would
+  // never come.
+  assign fifo_behind = fifo_count <= 4'(committed);
   assign backlog = output_backlog + 3'(beam_done);
   assign output_busy = backlog >= BACKLOG_LIMIT;
   assign drain_done = frame_end & (outstanding == 4'd0) & !beam_done & !spine_busy;
@@ -130,7 +137,7 @@ module cluster_sequencer (
           next_state = DRAIN;
           stall_next = output_busy;
         end else begin
-          stall_next = fifo_short | output_busy;
+          stall_next = fifo_behind | output_busy;
         end
       end
       DRAIN: begin
