@@ -85,8 +85,11 @@ module cluster_reg_port (
   end
 
   // Read data qualified by the synchronized acknowledge
+  // The core side clears its read data a few clk edges after cfg_rst_n
+  // falls, so the load must not complete under the reset. The data register
+  // keeps its word through it.
   always_ff @(posedge cfg_clk) begin
-    if (complete) begin
+    if (cfg_rst_n && complete) begin
       cfg_rdata <= core_rdata;
     end
   end
