@@ -8,9 +8,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Shift is selected for the whole mode, which opens every clock gate and
-# turns every scan flop to its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift on the scan flops
+# scan_en is held at 1 on the scan flops' SE pins, not on the port. OpenSTA
+# passes no rising edge through an ICG whose SE is a constant 1, which would
+# leave every register behind a clock gate out of the shift timing, so the
+# gates' SE pins stay free and are timed as the port's fanout.
+set shift_enables {}
+foreach pin [get_pins -quiet -hierarchical */SE] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend shift_enables $pin
+  }
+}
+if {[llength $shift_enables] > 0} {
+  set_case_analysis 1 $shift_enables
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

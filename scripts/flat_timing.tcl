@@ -143,22 +143,6 @@ if {[regexp {Warning[^\n]*not found[^\n]*} $constraints line]} {
   fail_now "[dict get $inputs sdc] names something that the flat design lacks: $line"
 }
 
-# Shift mode on the scan flops
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# leaves the registers behind every clock gate untimed in shift. The constant
-# therefore moves from the scan_en port to the SE pins of the scan flops, and
-# the gates' SE pins stay free.
-if {$mode eq "scan_shift"} {
-  set flop_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend flop_enables $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $flop_enables
-  puts "shift      scan_en held at 1 on [llength $flop_enables] scan flops, not on the clock gates"
-}
 set propagated [expr {[get_property [get_clocks clk] is_propagated] && [get_property [get_clocks cfg_clk] is_propagated]}]
 puts "clocks     [expr {$propagated ? "propagated" : "ideal"}]"
 
