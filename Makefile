@@ -50,6 +50,7 @@ check-flow:
 	$(MAKE) early-tile tile-scan-sim
 	$(MAKE) tile-views
 	$(MAKE) early-cluster floorplan-check CLUSTER_TILE_VIEW_DIR=$(TILE_DIR)/views
+	$(MAKE) shift-timing-tile shift-timing-cluster test-check-shift-timing OWN_FROM=place CLUSTER_TILE_VIEW_DIR=$(TILE_DIR)/views
 
 # Everything that CI runs, in three parallel groups
 check: check-cluster-function check-tile-function check-flow

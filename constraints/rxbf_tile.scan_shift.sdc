@@ -40,7 +40,7 @@ set_load 5 [all_outputs]
 # Every port gets 3 ns of the 10 ns shift period on each side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {rst_n ring_in[*] ctl_stall ctl_start wr_en wr_target wr_addr[*] wr_lane[*] wr_data[*] scan_in[*]}]
+set inputs [get_ports {rst_n ring_in[*] ctl_stall ctl_start wr_en wr_target wr_addr[*] wr_lane[*] wr_data[*] scan_en scan_in[*]}]
 set outputs [get_ports {ring_out[*] ring_inject scan_out[*]}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -51,19 +51,21 @@ $(error OWN_FROM is final, signoff or place, not $(OWN_FROM))
 endif
 
 # Each script's lines of result, from its log
-OWN_RESULTS = grep -E '^(PASS|FAIL|FIGURE|netlists|cells|parasitics|shift|clocks|tile view|flat timing|clock tree)'
+OWN_RESULTS = grep -E '^(PASS|FAIL|FIGURE|netlists|cells|parasitics|shift timing|scan flops|clocks|tile view|flat timing|clock tree)'
 
 .PHONY: own-checks own-checks-tile own-checks-cluster own-checks-tests \
   four-state-sim flat-timing floorplan-tile scan-sim-tile scan-sim-cluster slvt-tile slvt-cluster clock-tree-tile clock-tree-cluster floorplan-cluster \
-  test-four-state-sim test-flat-timing test-check-slvt test-check-clock-tree test-check-channels
+  shift-timing-tile shift-timing-cluster \
+  test-four-state-sim test-flat-timing test-check-slvt test-check-clock-tree test-check-channels test-check-shift-timing
 
 # The specification's tile utilization is the placed tile's, which
 # floorplan-tile holds; signoff holds the final tile's to the goal of
 # signoff/rxbf_tile.toml.
 own-checks: own-checks-tile own-checks-cluster
-own-checks-tile: slvt-tile clock-tree-tile floorplan-tile scan-sim-tile
-own-checks-cluster: four-state-sim slvt-cluster clock-tree-cluster floorplan-cluster flat-timing scan-sim-cluster
-own-checks-tests: test-four-state-sim test-check-slvt test-check-clock-tree test-check-channels test-flat-timing
+own-checks-tile: slvt-tile clock-tree-tile floorplan-tile scan-sim-tile shift-timing-tile
+own-checks-cluster: four-state-sim slvt-cluster clock-tree-cluster floorplan-cluster flat-timing scan-sim-cluster shift-timing-cluster
+own-checks-tests: test-four-state-sim test-check-slvt test-check-clock-tree test-check-channels test-flat-timing \
+  test-check-shift-timing
 
 # Placed levels as netlists with estimated parasitics
 # They are written afresh on every call from whatever placement stands. A
@@ -118,6 +120,15 @@ scan-sim-cluster:
 	$(PYTHON) scripts/scan_shift_sim.py cluster --database $(OWN_CLUSTER_DB) --chains $(CLUSTER_DIR)/$(OWN_CHAINS) \
 	  --tile-database $(OWN_TILE_DB) --tile-chains $(TILE_DIR)/$(OWN_CHAINS) --work $(OWN_DIR)/scan_cluster
 
+# Scan shift constraints of each level: every chain hop timed, at SS
+shift-timing-tile shift-timing-cluster: shift-timing-%:
+	@mkdir -p $(OWN_DIR)/shift_timing
+	@view='$(OWN_TILE_VIEW)'; log=$(OWN_DIR)/shift_timing/$*.log; \
+	env SHIFT_LEVEL=$* SHIFT_DB=$(if $(findstring tile,$*),$(OWN_TILE_DB),$(OWN_CLUSTER_DB)) \
+	  SHIFT_SDC=constraints/rxbf_$*.scan_shift.sdc SHIFT_TILE_VIEW=$${view//CORNER/SS} PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OWN_OPENROAD) scripts/check_shift_timing.tcl > $$log 2>&1; status=$$?; \
+	$(OWN_RESULTS) $$log; exit $$status
+
 # Placed tile utilization, pin sides and chains
 floorplan-tile:
 	$(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit -python scripts/check_floorplan.py tile $(TILE_DIR)/4_place.odb
@@ -171,6 +182,12 @@ test-check-clock-tree:
 	cluster_spef='$(if $(OWN_ESTIMATED),,$(OWN_CLUSTER_SPEF))'; view='$(OWN_TILE_VIEW)'; \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/test_check_clock_tree.py $(OWN_DIR)/test_clock_tree \
 	  $(TILE_DIR)/4_place.odb $(OWN_CLUSTER_DB) $${view//CORNER/SS} $${cluster_spef//CORNER/SS}
+
+test-check-shift-timing:
+	view='$(OWN_TILE_VIEW)'; \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/test_check_shift_timing.py $(OWN_DIR)/test_shift_timing tile $(OWN_TILE_DB) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/test_check_shift_timing.py $(OWN_DIR)/test_shift_timing cluster \
+	  $(OWN_CLUSTER_DB) $${view//CORNER/SS}
 
 test-check-channels:
 	$(PYTHON) scripts/test_check_channels.py $(OWN_CLUSTER_DB) $(OWN_DIR)/test_channels
