@@ -111,10 +111,14 @@ Bench runs are named by their plusargs (``test=NAME``) and run in CI through
      - The front end goes quiet after its last frame and the host then
        clears RUN. The shortage stall froze the sequencer's counters, so
        the frame boundary never came, the drain never started and the last
-       beams stayed inside.
+       beams stayed inside. The same held for a frame whose last samples
+       arrived slowly, which the shortage stall left in the ingest FIFO.
      - RUN is checked at a frame boundary even while frozen, and the drain
-       then starts without waiting for samples.
-     - ``test=stop_restart`` (stop with the input quiet)
+       then starts without waiting for samples. While running, the stall
+       counts the committed edges exactly, so every sample that has arrived
+       is injected and the frame reaches its boundary.
+     - ``test=stop_restart`` (stop with the input quiet), ``test=slow_tail``
+       (stops after frames whose last samples arrive slowly)
    * - R2-2
      - high
      - A rotation left in a frozen tile pipeline retired after the restart

@@ -166,7 +166,8 @@ Clocks and resets
        8 ps (hold) of uncertainty that the cluster's constraints reserve
    * - ``cfg_clk``
      - east, M6
-     - 100 MHz (10 ns), asynchronous to ``clk``
+     - 100 MHz (10 ns), asynchronous to ``clk``. It may stop between
+       register requests.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin

@@ -92,6 +92,7 @@ A few register details follow from the sequencer.
 
 * FRAMES counts a frame when its channel 63 is injected. FRAMES and BEAMS
   clear on the start edge and keep the last run's values while stopped.
+  Both wrap at 2^32.
 * STATUS.STOPPED is set once the sequencer is in STOPPED and the cluster is
   frozen. Tile writes are accepted only then. For two cycles after a drain
   ends, bits 3:0 of STATUS read zero.
@@ -182,8 +183,19 @@ core reset                                     the reset
                                                drain
 ``RUN`` cleared with the input quiet at a      the drain starts at once
 frame boundary
-start decided while the output FIFO is full    the stall stays until there is
-                                               room; the start edge waits
+``RUN`` cleared near a frame boundary          the run ends at that boundary
+                                               or at the next, and FRAMES
+                                               tells which
+``RUN`` cleared after the first samples of a   the frame completes or its
+new frame have arrived                         samples are flushed, and
+                                               FRAMES tells which
+``RUN`` set again while the sequencer drains   the drain completes and the
+                                               sequencer goes on to WAIT, so
+                                               STATUS may pass from DRAINING
+                                               to WAITING without STOPPED
+frame start in the ingest while the output     the sequencer stays in WAIT
+FIFO is full                                   until there is room, then
+                                               starts
 misplaced or missing ``smp_first``             FRAMING_ERROR set, sample kept
                                                at its counted channel
 =============================================  ===============================
@@ -198,6 +210,7 @@ reset               effect
                     emptied, counters cleared, tile loop counters and pipeline
                     valid bits cleared. Register-file, loop-store and start-offset
                     contents are kept. The ``cfg_clk`` side is not affected.
+                    STATUS reads STOPPED from the first access after the reset.
 ``cfg_rst_n``       the ``cfg_clk`` side and the core-side handshake registers
                     return to idle, and ``cfg_ack`` and ``cfg_error`` fall.
                     ``cfg_rdata`` is a datapath register and keeps its

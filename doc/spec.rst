@@ -270,8 +270,9 @@ edge ``S = d + 3`` everywhere.
 The stall is decided when
 
 * the sequencer is stopped or waiting for the first frame,
-* the ingest FIFO holds fewer than four samples while running, except at a
-  frame boundary with ``RUN`` low, where the drain starts instead,
+* while running, the ingest FIFO holds no more samples than the active
+  edges already committed in the pipeline (at most three), except at a frame
+  boundary with ``RUN`` low, where the drain starts instead,
 * the output FIFO's occupancy plus the beams between the adder and the FIFO
   is three or more.
 
@@ -279,8 +280,12 @@ A start is never decided together with a stall, because the start edge must
 be an active edge. With the rule of three the fourth output FIFO entry stays
 free, as a margin for the beam that may complete before the freeze.
 
-Four samples cover the three active edges that may still pass after a stall
-is decided, so the ring never injects a sample that has not arrived.
+A start needs four samples in the FIFO, one for each of the three active
+edges that may still pass after a stall is decided and one for the start
+edge. While running, the committed edges are counted exactly, so the ring
+never injects a sample that has not arrived, and every sample that has
+arrived is injected. A frame whose last samples arrive slowly therefore
+reaches its boundary, where ``RUN`` is sampled.
 
 Sequencer
 ~~~~~~~~~
@@ -316,7 +321,7 @@ Ingest
 Samples enter an 8-entry FIFO. ``smp_ready`` is a register, set when the
 FIFO will have room on the next edge. The ingest counts channels of the
 samples it pushes. In WAIT it drops samples until one carries ``smp_first``,
-which becomes channel 0 of frame 0. A sample whose ``smp_first`` differs from
+which becomes channel 0 of frame 0. Samples dropped in WAIT set no error. A sample whose ``smp_first`` differs from
 ``channel == 0`` sets the sticky framing error and is still pushed as the
 counted channel.
 
