@@ -83,10 +83,13 @@ cases, runs `signoff run --only lock,design,bench,mutants` on the tile and
 covers the tile's RTL too), builds the tile and the cluster through
 placement with scan, runs `signoff run --early` on the placed tile and on the
 cluster's synthesised netlist, simulates a shift through every chain of the
-placed tile, runs the four-state simulation, and holds both placed levels to
-the floorplan and scan targets with `scripts/check_floorplan.py`. The shift
-simulation, the four-state simulation and the floorplan check are each shown
-failing on a broken input. The cluster's goals, which now include its
+placed tile, runs the four-state simulation, holds both placed levels to
+the floorplan and scan targets with `scripts/check_floorplan.py`, and checks
+with `scripts/check_shift_timing.tcl` that each level's scan shift SDC gives
+every chain hop a setup and a hold check and leaves no endpoint
+unconstrained. The shift simulation, the four-state simulation, the
+floorplan check and the shift timing check are each shown failing on a
+broken input. The cluster's goals, which now include its
 outline, need a layout and are judged by the whole sign-off only. CI took
 8 minutes 35 seconds on a clean clone of 373bd3e with an empty HOME.
 
@@ -156,6 +159,7 @@ Other targets:
 | `make tile-views-final`, `make cluster-views-final` | abstract and Liberty of each routed level, one corner a session |
 | `make own-checks` | the project's own checks on the final layouts (`OWN_FROM=signoff` takes sign-off's netlists) |
 | `make tile-scan-sim`, `make cluster-scan-sim` | shift simulation through every chain of a placed level |
+| `make shift-timing-tile`, `make shift-timing-cluster` | every chain hop timed in scan shift mode (`OWN_FROM` as for the own checks) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Each stage keeps its database under `build/` and is redone when the content
