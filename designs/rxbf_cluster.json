@@ -74,7 +74,9 @@
       "+test=saturate +load_period_ns=2.9",
       "+test=saturate_beam +load_period_ns=2.9",
       "+test=reload +load_period_ns=2.9",
-      "+test=relay +load_period_ns=2.9"
+      "+test=relay +load_period_ns=2.9",
+      "+test=slow_tail +load_period_ns=2.9",
+      "+test=cfg_reset_rdata +load_period_ns=2.9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,7 @@ module rxbf_cluster_tb;
   localparam int ACK_LIMIT = 60;
   localparam int POLL_LIMIT = 60;
   localparam int PROGRESS_LIMIT = 4000;
+  localparam int STOP_LIMIT = 3000;
 
   // Pins
   logic clk = 1'b0;
@@ -1175,12 +1176,223 @@ module rxbf_cluster_tb;
       fail($sformatf("second run from stream frame %0d gave %0d beams", run_base_frame, run_beams));
   endtask
 
+  // Gaps ahead of each of the last samples of the frame that begins at the stream position
+  function automatic void space_tail(input int samples, input int spacing);
+    gap_every = 1;
+    gap_length = spacing - 1;
+    gap_first = stream_index + FRAME - samples;
+    gap_count = samples;
+    gaps_made = 0;
+    gap_left = 0;
+    gap_index = -1;
+  endfunction
+
+  task automatic wait_stream_within(input int limit, output bit taken);
+    longint deadline;
+
+    deadline = cycle + limit;
+    wait (stream_index >= stream_limit || cycle >= deadline);
+    taken = stream_index >= stream_limit;
+  endtask
+
+  // STATUS polled until STOPPED, giving up after a number of cycles
+  task automatic poll_stopped_within(input int limit, output logic [31:0] status);
+    longint deadline;
+
+    deadline = cycle + limit;
+    do
+      read_register(ADDR_STATUS, status);
+    while (status[0] !== 1'b1 && cycle < deadline);
+    if (status[0] === 1'b1) begin
+      if ((status & (STATUS_WAITING | STATUS_DRAINING)) !== '0)
+        fail($sformatf("STATUS %h shows STOPPED with WAITING or DRAINING", status));
+      ingest_closed = 1'b1;
+    end
+  endtask
+
+  // One frame whose last samples come slowly, then RUN cleared with the input quiet. With
+  // late set, channel 63 is held back instead and offered that many cycles after RUN is
+  // cleared, so the stop is decided in mid-frame.
+  task automatic slow_tail_run(input int samples, input int spacing, input int late = 0);
+    string label;
+    int frame_end;
+    bit taken;
+    logic [31:0] status;
+    logic [31:0] frames;
+
+    if (late > 0)
+      label = $sformatf("RUN cleared after channel 62, channel 63 %0d cycles later", late);
+    else if (samples == 0)
+      label = "frame at full rate, then RUN cleared";
+    else if (samples == 1)
+      label = $sformatf("channel 63 %0d cycles after channel 62, then RUN cleared", spacing);
+    else
+      label = $sformatf("last %0d samples %0d cycles apart, then RUN cleared", samples, spacing);
+
+    // Fresh start, program kept
+    core_reset(4);
+    repeat (4) @(negedge clk);
+    check_register(ADDR_STATUS, STATUS_STOPPED, ~STATUS_FRAMING);
+    frame_end = stream_index + FRAME;
+    space_tail(late > 0 ? 0 : samples, spacing);
+    start_run(1'b0);
+    check_register(ADDR_STATUS, STATUS_WAITING, ~STATUS_FRAMING);
+
+    // Frame and stop
+    if (late > 0) begin
+      feed(frame_end - 1);
+      wait_stream_within(1000, taken);
+      if (taken) begin
+        write_register(ADDR_CTRL, 32'h0);
+        repeat (late) @(negedge clk);
+        feed(frame_end);
+        wait_stream_within(1000, taken);
+      end
+    end else begin
+      feed(frame_end);
+      wait_stream_within(1000 + samples * spacing, taken);
+      if (taken) begin
+        repeat (400) @(negedge clk);
+        write_register(ADDR_CTRL, 32'h0);
+      end
+    end
+    if (!taken) begin
+      fail($sformatf("%s: only %0d samples of the frame taken", label, run_samples));
+      return;
+    end
+
+    // Drain
+    poll_stopped_within(STOP_LIMIT, status);
+    if (status[0] !== 1'b1) begin
+      read_register(ADDR_FRAMES, frames);
+      fail($sformatf("%s: no STOPPED within %0d cycles, STATUS %h, FRAMES %0d, %0d of 4 beams",
+                     label, STOP_LIMIT, status, frames, run_beams));
+      return;
+    end
+    wait_beams_delivered();
+    check_register(ADDR_FRAMES, 32'd1);
+    check_register(ADDR_BEAMS, 32'd4);
+    $display("%s: drained, %0d beams", label, run_beams);
+    run_active = 1'b0;
+    sync_pending = 1'b0;
+  endtask
+
+  task automatic test_slow_tail();
+    int tail_samples [10] = '{0, 2, 2, 3, 3, 4, 4, 5, 6, 6};
+    int tail_spacing [10] = '{1, 4, 20, 3, 12, 3, 5, 8, 5, 20};
+
+    prepare();
+    watchdog_cycles = cycle + 12 * 6000;
+    slow_tail_run(1, 20);
+    slow_tail_run(1, 1, 1500);
+    for (int index = 0; index < 10; index++)
+      slow_tail_run(tail_samples[index], tail_spacing[index]);
+    if (run_count != 12)
+      fail($sformatf("%0d runs started, expected 12", run_count));
+  endtask
+
+  // Edges from a raised read of ID to its acknowledge, with no reset
+  task automatic time_read(output int edges);
+    int waited;
+
+    @(negedge cfg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = ADDR_ID;
+    cfg_wdata = '0;
+    cfg_req = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+      if (edges > ACK_LIMIT)
+        fail_now("no cfg_ack for the timed read of ID");
+    end while (cfg_ack !== 1'b1);
+    if (cfg_rdata !== ID_VALUE)
+      fail($sformatf("timed read of ID returned %h", cfg_rdata));
+
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > ACK_LIMIT)
+        fail_now("cfg_ack stays high after the timed read of ID");
+    end
+    cfg_idle_ns = $realtime;
+  endtask
+
+  // A read of ID is raised after edge c, and a configuration reset two edges long is first
+  // sampled on edge c + delay, with the request dropped. cfg_rdata is checked after every
+  // edge from c to seven edges past the reset.
+  task automatic rdata_through_reset(input int delay);
+    bit kept;
+
+    kept = 1'b1;
+    for (int step = 0; step <= delay + 8; step++) begin
+      @(negedge cfg_clk);
+      if (kept && cfg_rdata !== ID_VALUE) begin
+        fail($sformatf("read of ID raised after edge c, cfg_rst_n low on edges c+%0d and c+%0d: cfg_rdata %h after edge c+%0d, expected %h",
+                       delay, delay + 1, cfg_rdata, step, ID_VALUE));
+        kept = 1'b0;
+      end
+
+      if (step == 0) begin
+        cfg_write = 1'b0;
+        cfg_addr = ADDR_ID;
+        cfg_wdata = '0;
+        cfg_req = 1'b1;
+      end else if (cfg_ack === 1'b1) begin
+        cfg_req = 1'b0;
+      end
+      if (step == delay - 1) begin
+        cfg_rst_n = 1'b0;
+        cfg_req = 1'b0;
+      end
+      if (step == delay + 1)
+        cfg_rst_n = 1'b1;
+    end
+    cfg_idle_ns = $realtime;
+    check_register(ADDR_ID, ID_VALUE);
+  endtask
+
+  // Reset swept from the edge after the raise to an idle port. An idle edge ahead of the raise
+  // shifts cfg_clk against clk by the cfg_clk period modulo the clk period, and we add a few
+  // where that shift is large, so that the acknowledge lands on more than one edge.
+  task automatic rdata_sweep(input int phases);
+    int edges;
+
+    check_register(ADDR_ID, ID_VALUE);
+    time_read(edges);
+    $display("read of ID raised after cfg_clk edge c is acknowledged on edge c+%0d at a period of %0.3f ns",
+             edges, 2.0 * cfg_half_ns);
+    for (int delay = 2; delay <= edges + 6; delay++)
+      for (int phase = 0; phase < phases; phase++) begin
+        repeat (phase) @(negedge cfg_clk);
+        rdata_through_reset(delay);
+      end
+  endtask
+
+  task automatic test_cfg_reset_rdata();
+    reset_both();
+    rdata_sweep(1);
+
+    // The acknowledge lands on other edges at the faster cfg_clk of the configuration load
+    if (load_period_ns != 10.0) begin
+      @(negedge cfg_clk);
+      cfg_half_ns = load_period_ns / 2.0;
+      rdata_sweep(3);
+      @(negedge cfg_clk);
+      cfg_half_ns = 5.0;
+    end
+    check_register(ADDR_ID, ID_VALUE);
+  endtask
+
   // Test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "random", "reset_core", "reset_cfg", "regport", "stop_restart": case_name = "workload";
+      "random", "reset_core", "reset_cfg", "regport", "stop_restart", "slow_tail": case_name = "workload";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1209,6 +1421,8 @@ module rxbf_cluster_tb;
       "saturate_beam": test_plain();
       "reload": test_reload();
       "relay": test_relay();
+      "slow_tail": test_slow_tail();
+      "cfg_reset_rdata": test_cfg_reset_rdata();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
