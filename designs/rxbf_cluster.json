@@ -67,16 +67,14 @@
       "+test=random +seed=7 +load_period_ns=2.9",
       "+test=long +load_period_ns=2.9",
       "+test=reset_core +load_period_ns=2.9",
-      "+test=reset_cfg +load_period_ns=2.9",
+      "+test=reset_cfg+cfg_reset_rdata +load_period_ns=2.9",
       "+test=regport",
-      "+test=stop_restart +load_period_ns=2.9",
+      "+test=stop_restart+slow_tail +load_period_ns=2.9",
       "+test=framing +load_period_ns=2.9",
       "+test=saturate +load_period_ns=2.9",
       "+test=saturate_beam +load_period_ns=2.9",
       "+test=reload +load_period_ns=2.9",
-      "+test=relay +load_period_ns=2.9",
-      "+test=slow_tail +load_period_ns=2.9",
-      "+test=cfg_reset_rdata +load_period_ns=2.9"
+      "+test=relay +load_period_ns=2.9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -93,14 +93,24 @@ module rxbf_cluster_tb;
   bit period_known = 1'b0;
   real cfg_half_ns = 5.0;
   real load_period_ns = 10.0;
+  string test_list [$];
+  int test_index = 0;
 
   // Result bookkeeping
   int error_count = 0;
   int error_limit = 10;
   bit finished = 1'b0;
   longint cycle = 0;
+  longint test_start_cycle = 0;
   longint watchdog_cycles = 200000;
   longint progress_cycle = 0;
+  string failed_tests = "";
+  int failed_errors = 0;
+
+  // Clock hold between tests
+  bit clocks_held = 1'b0;
+  bit clk_parked = 1'b0;
+  bit cfg_clk_parked = 1'b0;
 
   // Stream state, shared by the driver and the monitor
   int stream_index = 0;
@@ -169,17 +179,27 @@ module rxbf_cluster_tb;
   real cfg_idle_ns = -1.0;
 
   // Reporting
+  function automatic void end_test();
+    if (error_count == 0) begin
+      $display("test %s on case %s: %0d runs, %0d beams checked", test_name, case_name, run_count, total_beams);
+    end else begin
+      failed_tests = failed_tests == "" ? test_name : {failed_tests, "+", test_name};
+      failed_errors += error_count;
+    end
+  endfunction
+
   function automatic void finish_bench();
     if (finished)
       return;
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
-    if (error_count == 0) begin
-      $display("test %s on case %s: %0d runs, %0d beams checked", test_name, case_name, run_count, total_beams);
+    end_test();
+    for (int index = test_index + 1; index < test_list.size(); index++)
+      $display("test %s not run", test_list[index]);
+    if (failed_errors == 0)
       $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
-    end
+    else
+      $display("BENCH FAIL %s: %0d errors", failed_tests, failed_errors);
     $finish;
   endfunction
 
@@ -226,6 +246,11 @@ module rxbf_cluster_tb;
     forever begin
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
+      if (clocks_held) begin
+        clk_parked = 1'b1;
+        wait (!clocks_held);
+        clk_parked = 1'b0;
+      end
     end
   end
 
@@ -233,8 +258,16 @@ module rxbf_cluster_tb;
   // configuration may be loaded on a faster cfg_clk (+load_period_ns) to save simulation
   // time, and every other access runs at 10 ns.
   initial begin
-    #3.217;
-    forever #(cfg_half_ns) cfg_clk = ~cfg_clk;
+    forever begin
+      #3.217;
+      do begin
+        #(cfg_half_ns) cfg_clk = 1'b1;
+        #(cfg_half_ns) cfg_clk = 1'b0;
+      end while (!clocks_held);
+      cfg_clk_parked = 1'b1;
+      wait (!clocks_held);
+      cfg_clk_parked = 1'b0;
+    end
   end
 
   // Expected beam of the current run
@@ -318,7 +351,7 @@ module rxbf_cluster_tb;
   always @(posedge clk) begin
     cycle++;
     if (cycle >= watchdog_cycles)
-      fail_now($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      fail_now($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle - test_start_cycle));
     if (cycle - progress_cycle > PROGRESS_LIMIT)
       fail_now($sformatf("watchdog: no transfer and no acknowledge for %0d cycles", PROGRESS_LIMIT));
 
@@ -594,7 +627,7 @@ module rxbf_cluster_tb;
 
   task automatic prepare();
     load_case();
-    watchdog_cycles = 30000 + 80 * longint'(config_count) + 80 * longint'(config2_count) + 6 * longint'(sample_count);
+    watchdog_cycles = test_start_cycle + 30000 + 80 * longint'(config_count) + 80 * longint'(config2_count) + 6 * longint'(sample_count);
     reset_both();
     check_register(ADDR_ID, ID_VALUE);
     check_stopped_after_reset();
@@ -1387,44 +1420,167 @@ module rxbf_cluster_tb;
     check_register(ADDR_ID, ID_VALUE);
   endtask
 
+  // Between the tests of one run, the pins and the bench state go back to their values at
+  // time 0. Only the cycle count runs on, and the case tables keep their words with their
+  // counts cleared. Both clocks are stopped low and restarted with their offsets of time 0,
+  // so that cfg_clk meets clk at the same phases as in a run of the next test alone. The
+  // cfg_reset_rdata sweep in particular depends on those phases.
+  task automatic restart_bench();
+    clocks_held = 1'b1;
+    wait (clk_parked && cfg_clk_parked);
+
+    // The driver may not yet have run for the last falling edge of clk, so we let that
+    // time step pass before clearing anything
+    #1.0;
+
+    // Pins
+    rst_n = 1'b0;
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
+    smp_data = '0;
+    beam_ready = 1'b0;
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+
+    // Case and test
+    config_count = 0;
+    sample_count = 0;
+    beam_count = 0;
+    config2_count = 0;
+    cfg_half_ns = 5.0;
+    error_count = 0;
+    test_start_cycle = cycle;
+    watchdog_cycles = cycle + 200000;
+    progress_cycle = cycle;
+
+    // Stream
+    stream_index = 0;
+    stream_limit = 0;
+    stream_on = 1'b0;
+    smp_taken = 1'b0;
+    random_valid = 1'b0;
+    random_ready = 1'b0;
+    valid_percent = 100;
+    ready_percent = 100;
+    valid_window = 0;
+    ready_window = 0;
+    sink_held = 1'b0;
+
+    // Gaps
+    gap_every = 0;
+    gap_length = 0;
+    gap_first = 0;
+    gap_count = 0;
+    gaps_made = 0;
+    gap_left = 0;
+    gap_index = -1;
+
+    // Runs
+    sync_pending = 1'b0;
+    run_active = 1'b0;
+    second_set = 1'b0;
+    ingest_closed = 1'b1;
+    run_base_frame = 0;
+    run_samples = 0;
+    run_beams = 0;
+    run_count = 0;
+    total_beams = 0;
+    beams_closing = 1'b0;
+    draining_seen = 1'b0;
+
+    // Beam timing
+    last_beam_cycle = cycle;
+    window_first_cycle = 0;
+    window_last_cycle = 0;
+    window_first_ns = 0.0;
+    window_last_ns = 0.0;
+    window_first_beam = -1;
+    window_last_beam = -1;
+    window_max_gap = 0;
+    gap_check_limit = 0;
+
+    // Port history
+    reset_history = 3'b111;
+    reset_seen = 1'b0;
+    beam_port_closed = 1'b0;
+    reset_release_ns = 0.0;
+    beam_waiting = 1'b0;
+    beam_waiting_data = '0;
+    cfg_ack_before = 1'b0;
+    cfg_req_before = 1'b0;
+    cfg_rst_before = 1'b0;
+    cfg_reset_seen = 1'b0;
+    last_ack_ns = 0.0;
+    cfg_idle_ns = -1.0;
+
+    clocks_held = 1'b0;
+  endtask
+
+  // Tests named in +test, joined by "+", run one after another
+  function automatic void split_tests(input string names);
+    int start;
+
+    start = 0;
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == "+") begin
+        test_list.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
   // Test selection
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    case (test_name)
-      "random", "reset_core", "reset_cfg", "regport", "stop_restart", "slow_tail": case_name = "workload";
-      default: case_name = test_name;
-    endcase
-    void'($value$plusargs("case=%s", case_name));
+    string names;
+
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    split_tests(names);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("load_period_ns=%f", load_period_ns));
     void'($value$plusargs("error_limit=%d", error_limit));
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
-    if (random_state == 0)
-      random_state = 32'h1;
-    #0.001;
-    $display("test %s, case %s, seed %0d, clk period %0.3f ns, configuration loaded at %0.3f ns",
-             test_name, case_name, seed, period_ns, load_period_ns);
-    if (!period_known)
-      $display("no +period_ns given, clk period %0.3f ns", period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "long": test_long();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "regport": test_regport();
-      "stop_restart": test_stop_restart();
-      "framing": test_framing();
-      "saturate": test_saturate();
-      "saturate_beam": test_plain();
-      "reload": test_reload();
-      "relay": test_relay();
-      "slow_tail": test_slow_tail();
-      "cfg_reset_rdata": test_cfg_reset_rdata();
-      default: fail_now($sformatf("unknown test %s", test_name));
-    endcase
+    for (test_index = 0; test_index < test_list.size(); test_index++) begin
+      if (test_index > 0) begin
+        end_test();
+        restart_bench();
+      end
+      test_name = test_list[test_index];
+      case (test_name)
+        "random", "reset_core", "reset_cfg", "regport", "stop_restart", "slow_tail": case_name = "workload";
+        default: case_name = test_name;
+      endcase
+      void'($value$plusargs("case=%s", case_name));
+      random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
+      if (random_state == 0)
+        random_state = 32'h1;
+      #0.001;
+      $display("test %s, case %s, seed %0d, clk period %0.3f ns, configuration loaded at %0.3f ns",
+               test_name, case_name, seed, period_ns, load_period_ns);
+      if (!period_known)
+        $display("no +period_ns given, clk period %0.3f ns", period_ns);
+
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "long": test_long();
+        "reset_core": test_reset_core();
+        "reset_cfg": test_reset_cfg();
+        "regport": test_regport();
+        "stop_restart": test_stop_restart();
+        "framing": test_framing();
+        "saturate": test_saturate();
+        "saturate_beam": test_plain();
+        "reload": test_reload();
+        "relay": test_relay();
+        "slow_tail": test_slow_tail();
+        "cfg_reset_rdata": test_cfg_reset_rdata();
+        default: fail_now($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_index = test_list.size() - 1;
     finish_bench();
   end
 
