@@ -646,3 +646,14 @@ clocks, so their hold figures are for information only.
      - 0
      - tile 2,601.1, top 2,050.6
      - release-8.rst
+   * - repairs-dev-1
+     - 630c59f
+     - both
+     - make signoff with the three repairs (sequencer stall, cfg_rdata under cfg_rst_n, shift SDCs on the SE pins), before their bench tests: SIGNOFF PASS at both levels and every own check; flat ring skew 14.4 / 14.5 / 16.9 ps; top tree 40.3 ps (own check), 78.4 ps (sign-off) at SS; hold buffers top 655; 39.62 mW
+     - tile +13.25, cluster +5.5
+     -
+     - tile +5.96, cluster +3.66
+     - 0
+     - 0
+     - tile 2,601.1, top 2,050.3
+     - repairs-dev-1.rst
