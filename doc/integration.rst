@@ -171,23 +171,25 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin
-(release-8 at 5e60db5, the release run of 1.1, in ps, rise, as the views
+(release-9 at 8a4771d, the release run of 1.2, in ps, rise, as the views
 of ``make cluster-views-final`` write them):
 
-=========  =================  =================  =================
-clock      SS min / max       TT min / max       FF min / max
-=========  =================  =================  =================
-``clk``    270.3 / 306.1      215.0 / 242.0      183.5 / 205.0
-``cfg_clk`` 44.4 / 51.0       33.8 / 38.8        27.8 / 32.2
-=========  =================  =================  =================
+===========  =================  =================  =================
+clock        SS min / max       TT min / max       FF min / max
+===========  =================  =================  =================
+``clk``      285.0 / 529.2      227.3 / 411.0      194.3 / 214.2
+``cfg_clk``  46.4 / 53.0        35.8 / 40.8        29.7 / 34.0
+===========  =================  =================  =================
 
 The own clock tree check measures the insertion over the top's 2,760
-``clk`` registers at 507.3 ps at SS, 389.6 ps at TT and 322.9 ps at
-FF (mean), with 29.8, 25.4 and 27.0 ps of skew; sign-off reads the
-mean arrival at 508.3 ps at SS and a clock skew of 71.6 ps, whose span
+``clk`` registers at 509.0 ps at SS, 391.5 ps at TT and 325.0 ps at
+FF (mean), with 40.3, 35.3 and 33.2 ps of skew; sign-off reads the
+mean arrival at 510.0 ps at SS and a clock skew of 78.4 ps, whose span
 beyond those registers was not examined (see the README, Open). The
-view's own clock tree paths lie some 200 ps below the registers'
-arrivals; that was not examined either. The port
+views' maximum clock tree path at SS and TT now reaches the latest of
+those registers, while at FF, and at every corner of release 1.1's views,
+it lies some 100 to 200 ps below them. Which sinks the timer takes for it
+was not examined. The port
 budgets below count from the mean arrival at the registers, so the SoC
 clock tree should allow for it. Inside the cluster, each tile's own view
 gives its clock tree paths as 162.7 to 214.2 ps at SS, 121.1 to 159.8 ps at
@@ -288,13 +290,13 @@ and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 32 ``VDD`` and 21
 the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
-own. On the workload at TT the cluster draws 39.63 mW, 31.59 mW of it in
-the tiles (1.974 mW each), and the static drop is 0.74% at the tile pins
-and the top's cells, with 0.16% inside a tile (release-8's sign-off). By
-group of cells (``make power-breakdown``, release-8): a tile's clock
+own. On the workload at TT the cluster draws 39.62 mW, 31.59 mW of it in
+the tiles (1.974 mW each), and the static drop is 0.79% at the tile pins
+and the top's cells, with 0.16% inside a tile (release-9's sign-off). By
+group of cells (``make power-breakdown``, release-9): a tile's clock
 network 0.699 mW, registers 0.460 mW, logic 0.803 mW and hold buffers
-0.012 mW; the top's clock network 2.131 mW, registers 3.166 mW, logic
-2.617 mW and hold buffers 0.125 mW.
+0.012 mW; the top's clock network 2.123 mW, registers 3.172 mW, logic
+2.594 mW and hold buffers 0.139 mW.
 
 Programming
 -----------
@@ -372,15 +374,16 @@ applied later, so the host must repeat it after the stop.
 Open items at hand-off
 ----------------------
 
-The views come from release-8's build (runs/release-8.rst), the release
-run of 1.1: ``make signoff`` from an empty build at 5e60db5, with SIGNOFF
+The views come from release-9's build (runs/release-9.rst), the release
+run of 1.2: ``make signoff`` from an empty build at 8a4771d, with SIGNOFF
 PASS at both levels and every own check passing. The pending list holds
 release 1.1's power target and its top clock skew target by sign-off's
 figure (see the README, Open). What the integrator should still know:
 
-* Ring skew by flat timing: 19.7 ps at SS, 16.1 ps at TT and 17.7 ps at FF
-  against 30 ps, the worst between tile 1's ``ring_out`` registers and
-  stop 1 at SS. Sign-off times the tiles by their views and does not see
+* Ring skew by flat timing: 14.4 ps at SS, 14.5 ps at TT and 16.9 ps at FF
+  against 30 ps, the worst between tile 5's ``ring_inject`` register and
+  stop 5 at SS. Sign-off times the tiles by their views and does not see
   it.
-* The margins at FF are small: hold +5.5 ps at the cluster, +4.8 ps at its inputs by the read-back of these views,
-  +4.8 ps by flat timing, and +5.96 ps in the tile.
+* The margins at FF are small: hold +3.66 ps at the cluster, +13.0 ps at
+  its inputs by the read-back of these views, +3.7 ps by flat timing, and
+  +5.96 ps in the tile.

@@ -906,6 +906,11 @@ both                   10,000 ps  35 ps setup, 8 ps     ``scan_shift``, with
 =====================  =========  ====================  =====================
 
 Every mode derates cell and net delays by 5% (0.95 early, 1.05 late).
+In scan shift the constant stands on the SE pins of the scan flops, not on
+the ``scan_en`` port. The timer passes no rising clock edge through an ICG
+whose SE is held at 1, so a constant on the port would leave every register
+behind a clock gate out of the mode. The gates' SE pins are timed as the
+port's fanout, with its 3,000 ps outside.
 
 Tile ports
 ~~~~~~~~~~
@@ -1063,35 +1068,34 @@ is repaired after the clock tree.
 Final sizes and margins
 -----------------------
 
-The figures below come from the release run of release 1.1 (release-8 at
-5e60db5, runs/release-8.rst): ``make signoff`` from an empty build, with the
+The figures below come from the release run of release 1.2 (release-9 at
+8a4771d, runs/release-9.rst): ``make signoff`` from an empty build, with the
 tile's and the cluster's whole sign-off, both SIGNOFF PASS, and the own
-checks on their outputs. The column for release-4 (ef9f1a8) is release
-1.0's cluster; release-4's tile had 18,694 placed cells, 2,693.0 um2,
-67.3% utilization, setup +10.7 ps and hold +4.8 ps.
+checks on their outputs. Release-9's tile is byte for byte release-8's
+(release 1.1, 5e60db5), whose cluster stands in the last column.
 
-======================================  ===================  ===================  ===================
-figure                                  tile, release-8      cluster, release-8   cluster, release-4
-======================================  ===================  ===================  ===================
-outline (um)                            90.936 x 45.36       194.928 x 393.930    194.928 x 393.930
-die area (um2)                          4,124.9              76,788               76,788
-placed cells                            17,566               13,814 of the top    16,220 of the top
-cell area (um2)                         2,601.1              2,050.6              2,270.1
-utilization                             65.0% (61% placed)   88.9% with the tiles 89.2% with the tiles
-channels between tiles                  -                    2.064 um             2.064 um
-clock insertion at SS                   215.4 ps mean        508.3 ps             421.5 ps
-clock skew at SS                        37.1 ps              71.6 ps              118.8 ps
-setup WNS at SS, func                   +13.25 ps            +16.8 ps             +6.7 ps
-setup WNS at TT and FF, func            +182.2, +270.6 ps    +164.8, +226.8 ps    +156.3, +221.4 ps
-hold WNS at FF, TT and SS               +5.96, +11.2, +15.6  +5.5, +12.4, +20.8   +3.9, +20.0, +26.1
-IR drop                                 0.16%                0.74%                1.02%
-power on the workload at TT             1.97 mW              39.63 mW             41.6 mW
-ring skew by flat timing                -                    19.7 SS, 16.1 TT,    23.6 SS, 25.5 TT,
-                                                             17.7 FF              28.2 FF
-layout rules                            clean                clean                clean
-======================================  ===================  ===================  ===================
+===============================  ===================  =========================  =========================
+figure                           tile, release-9      cluster, release-9         cluster, release-8
+===============================  ===================  =========================  =========================
+outline (um)                     90.936 x 45.36       194.928 x 393.930          194.928 x 393.930
+die area (um2)                   4,124.9              76,788                     76,788
+placed cells                     17,566               13,813 of the top          13,814 of the top
+cell area (um2)                  2,601.1              2,050.3                    2,050.6
+utilization                      65.0% (61% placed)   88.9% with the tiles       88.9% with the tiles
+channels between tiles           -                    2.064 um                   2.064 um
+clock insertion at SS            215.4 ps mean        510.0 ps                   508.3 ps
+clock skew at SS                 37.1 ps              78.4 ps                    71.6 ps
+setup WNS at SS, func            +13.25 ps            +5.5 ps                    +16.8 ps
+setup WNS at TT and FF, func     +182.2, +270.6 ps    +155.4, +212.0 ps          +164.8, +226.8 ps
+hold WNS at FF, TT and SS, func  +5.96, +11.2, +15.6  +3.66, +10.0, +18.0        +5.5, +12.4, +20.8
+setup and hold WNS at SS, shift  +6,368.2, +23.2 ps   +4,615.7, +18.0 ps         not recorded
+IR drop                          0.16%                0.79%                      0.74%
+power on the workload at TT      1.97 mW              39.62 mW                   39.63 mW
+ring skew by flat timing         -                    14.4 SS, 14.5 TT, 16.9 FF  19.7 SS, 16.1 TT, 17.7 FF
+layout rules                     clean                clean                      clean
+===============================  ===================  =========================  =========================
 
 The clock figures are sign-off's. The own clock tree check reads the top's
-2,760 ``clk`` registers at 507.3 ps of insertion and 29.8 ps of skew at SS;
-what sign-off's 71.6 ps spans beyond them was not examined. The tile's
+2,760 ``clk`` registers at 509.0 ps of insertion and 40.3 ps of skew at SS;
+what sign-off's 78.4 ps spans beyond them was not examined. The tile's
 ring port registers arrive at 205.4 to 210.6 ps at SS in its view.

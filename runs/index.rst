@@ -657,3 +657,14 @@ clocks, so their hold figures are for information only.
      - 0
      - tile 2,601.1, top 2,050.3
      - repairs-dev-1.rst
+   * - release-9
+     - 8a4771d
+     - both
+     - release 1.2: make signoff from an empty build, 2 h 6 min: SIGNOFF PASS at both levels and every own check, the shift timing check included; flat ring skew 14.4 / 14.5 / 16.9 ps; top tree 40.3 ps (own check), 78.4 ps (sign-off) at SS; hold buffers tile 420, top 655; 39.62 mW
+     - tile +13.25, cluster +5.5
+     -
+     - tile +5.96, cluster +3.66
+     - 0
+     - 0
+     - tile 2,601.1, top 2,050.3
+     - release-9.rst

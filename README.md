@@ -8,70 +8,76 @@ samples, each tile applies fine steering and apodization to its four
 channels, and the top level (`rxbf_cluster`) sums the tiles' partials into
 four beams per frame, one beam every 16 cycles at full rate.
 
-![signed-off cluster, release-8 at 5e60db5](runs/release-8.png)
+![signed-off cluster, release-9 at 8a4771d](runs/release-9.png)
 
-Release 1.1 is commit 5e60db5, built and signed off by release-8
-(runs/release-8.rst): `make signoff` from a clean clone of that commit with
+Release 1.2 is commit 8a4771d, built and signed off by release-9
+(runs/release-9.rst): `make signoff` from a clean clone of that commit with
 an empty build took the tile and the cluster to GDS, gave SIGNOFF PASS from
 the installed `signoff` command at both levels, and then passed every one
 of the project's own checks, the ring skew by flat timing included, in
-1 hour 57 minutes (7,037 s). Release 1.0 is commit 460d5ba, whose flow is that of ef9f1a8
-and whose run is release-4 (runs/release-4.rst); a checkout of either commit
-rebuilds its release with the command under Release. The repository keeps
-no tags, so a release is named by its commit and its run. What stays open
-is listed under `Open`.
+2 hours 6 minutes (7,590 s). Release 1.2 mends three faults of release 1.1: a stop after a
+frame whose last samples arrived slowly never drained, a configuration
+reset during a read cleared `cfg_rdata`, and the scan shift constraints
+left the registers behind clock gates out of shift timing. Release 1.1 is
+commit 5e60db5 (release-8, runs/release-8.rst), and release 1.0 is commit
+460d5ba, whose flow is that of ef9f1a8 and whose run is release-4
+(runs/release-4.rst). A checkout of any of these commits rebuilds its
+release with the command under Release. The repository keeps no tags, so a
+release is named by its commit and its run. What stays open is listed under
+`Open`.
 
 ## Targets
 
-Figures from release-8 at 5e60db5: sign-off's figures of the tile and the
+Figures from release-9 at 8a4771d: sign-off's figures of the tile and the
 cluster, and the own checks on sign-off's outputs, all in that run, beside
-release-4's (release 1.0).
+release-8's (release 1.1, 5e60db5).
 
-| target | specification | release-8 (release 1.1) | release-4 (release 1.0) |
+| target | specification | release-9 (release 1.2) | release-8 (release 1.1) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +13.25 ps, hold +5.96 ps; cluster setup +16.8 ps, hold +5.5 ps (sign-off, extracted, both modes, SS to FF) | tile +10.7 / +4.8 ps, cluster +6.7 / +3.9 ps |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty, 8 ps hold | 1.111 ns | tile setup +13.25 ps, hold +5.96 ps; cluster setup +5.5 ps, hold +3.66 ps (sign-off, extracted, functional mode, SS to FF) | tile +13.25 / +5.96 ps, cluster +16.8 / +5.5 ps |
+| scan shift at 100 MHz, same corners and margins | 10 ns | tile setup +6,368.2 ps, hold +5.96 ps; cluster setup +4,615.7 ps, hold +3.66 ps (sign-off, scan shift mode, with every chain hop behind a clock gate timed) | not reported; the registers behind clock gates were out of the mode's SDC |
 | throughput | one beam every 16 cycles | 16.0 cycles (bench, full-rate workload) | 16.0 cycles |
-| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 17,566 placed in the final tile | 15,890 logic cells; 18,694 placed |
-| top cells of its own | about 15,000 (limit 30,000) | 11,599 logic cells; 13,814 placed | 11,599; 16,220 placed |
-| cells in all | about 415,000 | 265,839 logic cells; 294,886 in the flat design (16 x 17,566 + 13,814, flat timing's count) | 265,839; about 315,000 placed |
+| tile cells | about 25,000 (limit 50,000) | 15,890 logic cells, 2,791 flops; 17,566 placed in the final tile | the same |
+| top cells of its own | about 15,000 (limit 30,000) | 11,609 logic cells; 13,813 placed | 11,599; 13,814 placed |
+| cells in all | about 415,000 | 265,849 logic cells; 294,885 in the flat design (16 x 17,566 + 13,813, flat timing's count) | 265,839; 294,886 |
 | outline | tile at most 4,125 um2, cluster at most 76,800 um2 | tile 4,124.9 um2 (90.936 x 45.36 um), cluster 76,788 um2 (194.928 x 393.930 um) | the same |
-| tile utilization | 62% | 61% placed with scan; 65.0% in the final tile with its clock tree and hold buffers | 61.3% placed; 67.3% final |
+| tile utilization | 62% | 61% placed with scan; 65.0% in the final tile with its clock tree and hold buffers | the same |
 | scan | full scan, 4 chains a tile, 9 at the top | shift simulation through every chain of both final netlists passes | passes |
 | channels between tiles | at most 8 um | 2.064 um | 2.064 um |
-| SLVT share | at most 35% at each level | tile 0.93%, top 1.51% | tile 1.05%, top 1.39% |
+| SLVT share | at most 35% at each level | tile 0.93%, top 1.35% | tile 0.93%, top 1.51% |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile M2 to M6, top M2 to M7, M8 and M9 the mesh with the supply pins | the same |
-| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.16%; top 0.74% on the planned bumps | tile 0.17%, top 1.02% |
-| ring skew, stop register to tile port register | at most 30 ps | 19.7 ps at SS, 16.1 ps at TT, 17.7 ps at FF (tile 1 at SS) | 23.6 / 25.5 / 28.2 ps at SS / TT / FF |
-| power | none set | 39.63 mW on the workload at TT, 31.59 mW of it in the tiles | 41.6 mW, 32.1 mW in the tiles |
+| static IR drop | 3% per rail, shared as tile 0.8% and top 2.2% | tile 0.16%; top 0.79% on the planned bumps | tile 0.16%, top 0.74% |
+| ring skew, stop register to tile port register | at most 30 ps | 14.4 ps at SS (tile 5), 14.5 ps at TT, 16.9 ps at FF (tile 9) | 19.7 / 16.1 / 17.7 ps at SS / TT / FF |
+| power | none set | 39.62 mW on the workload at TT, 31.59 mW of it in the tiles | 39.63 mW, 31.59 mW in the tiles |
 | layout rules | no violation | 0 router and 0 DRC markers at both levels | the same |
 | sign-off | SIGNOFF PASS at both levels in one run | PASS at both levels, and every own check | the same |
 
 Release 1.1's own targets (clock trees, hold buffers and power), each
-from release-8 at 5e60db5, beside release-4 at ef9f1a8:
+from release-9 at 8a4771d, beside release-4 (ef9f1a8) and release-8
+(5e60db5):
 
-| figure | release-4 | target | release-8 | met |
-|---|---|---|---|---|
-| top register tree at SS | 421.5 ps insertion, 118.8 ps skew (sign-off) | skew at most 60 ps, insertion reported | sign-off: 508.3 ps mean arrival, 71.6 ps skew; own clock tree check over the top's 2,760 `clk` registers: 507.3 ps insertion, 29.8 ps skew | by the own check; not by sign-off's figure (pending) |
-| ring skew, SS / TT / FF | 23.6 / 25.5 / 28.2 ps | at most 25 ps at every corner | 19.7 / 16.1 / 17.7 ps | yes |
-| hold buffers in the top, all stages | about 2,400 | at most 1,200 | 590 (469 at the tree, 121 at global route, 0 in the ECO); 402 end at scan inputs | yes |
-| hold buffers in a tile, all stages | about 1,330 | at most 665, scan share stated | 420 (407 at the tree, 13 at global route); 89 end at scan inputs in the final netlist | yes |
-| power on the workload at TT | 41.6 mW | at most 39.5 mW, broken down | 39.63 mW (breakdown under Power below) | no |
-| setup at SS, hold at FF | tile +10.7 / +4.8 ps, cluster +6.7 / +3.9 ps | positive, no level more than 5 ps below its setup | tile +13.25 / +5.96 ps, cluster +16.8 / +5.5 ps | yes |
-| two tree stages from one database | differ in four cells | equal | release-7 (df5e666) and release-8 (5e60db5) ran the cluster's tree stage on byte-identical placed databases and wrote byte-identical 5_1_tree.odb, 5_1_cts.odb and scan chains | yes |
-| release run time | 2 h 38 min (release-4, beside another run) | shorter | 1 hour 57 minutes (7,037 s) | yes |
+| figure | release-4 | target | release-8 | release-9 | met by release-9 |
+|---|---|---|---|---|---|
+| top register tree at SS | 421.5 ps insertion, 118.8 ps skew (sign-off) | skew at most 60 ps, insertion reported | sign-off 508.3 ps mean arrival, 71.6 ps skew; own check 507.3 ps, 29.8 ps | sign-off 510.0 ps mean arrival, 78.4 ps skew; own clock tree check over the top's 2,760 `clk` registers 509.0 ps insertion, 40.3 ps skew | by the own check; not by sign-off's figure (pending) |
+| ring skew, SS / TT / FF | 23.6 / 25.5 / 28.2 ps | at most 25 ps at every corner | 19.7 / 16.1 / 17.7 ps | 14.4 / 14.5 / 16.9 ps | yes |
+| hold buffers in the top, all stages | about 2,400 | at most 1,200 | 590 | 655 (521 at the tree, 134 at global route, 0 in the ECO); 465 end at scan inputs | yes |
+| hold buffers in a tile, all stages | about 1,330 | at most 665, scan share stated | 420 | 420 (407 at the tree, 13 at global route); 89 end at scan inputs in the final netlist | yes |
+| power on the workload at TT | 41.6 mW | at most 39.5 mW, broken down | 39.63 mW | 39.62 mW (breakdown below) | no |
+| setup at SS, hold at FF | tile +10.7 / +4.8 ps, cluster +6.7 / +3.9 ps | positive, no level more than 5 ps below its setup | tile +13.25 / +5.96 ps, cluster +16.8 / +5.5 ps | tile +13.25 / +5.96 ps, cluster +5.5 / +3.66 ps | yes |
+| two tree stages from one database | differ in four cells | equal | release-7 and release-8 wrote byte-identical tree stages | repairs-dev-1 (630c59f) and release-9 wrote byte-identical 5_1_tree.odb, 5_2_global.odb and 6_final.odb of the cluster and 6_eco.odb of the tile | yes |
+| release run time | 2 h 38 min (beside another run) | shorter | 1 hour 57 minutes | 2 hours 6 minutes (7,590 s), with a longer bench and beside CI for 15 minutes | yes, against release-4 |
 
 Power on the workload at TT by group of cells (`make power-breakdown`, on
-sign-off's activity and parasitics, release-8 at 5e60db5; release-4's
-(ef9f1a8) groups are sign-off's,
-which count hold buffers with the logic):
+sign-off's activity and parasitics, release-9 at 8a4771d, beside release-8
+at 5e60db5):
 
-| group | tile, release-4 | tile, release-8 | top, release-4 | top, release-8 |
+| group | tile, release-8 | tile, release-9 | top, release-8 | top, release-9 |
 |---|---|---|---|---|
-| clock network | 0.742 mW | 0.699 mW (540 cells) | 3.51 mW | 2.131 (311 cells) mW |
-| registers | 0.450 mW | 0.460 mW (2,791) | 3.17 mW | 3.166 (2,847) mW |
-| logic | 0.814 mW with hold buffers | 0.803 mW (13,815) | 2.86 mW with hold buffers | 2.617 (10,066) mW |
-| hold buffers | in logic | 0.012 mW (420) | in logic | 0.125 mW (590) |
-| total | 2.006 mW | 1.974 mW | 9.55 mW beside the tiles | 8.040 mW beside the tiles |
+| clock network | 0.699 mW (540 cells) | 0.699 mW (540) | 2.131 mW (311) | 2.123 mW (310) |
+| registers | 0.460 mW (2,791) | 0.460 mW (2,791) | 3.166 mW (2,847) | 3.172 mW (2,847) |
+| logic | 0.803 mW (13,815) | 0.803 mW (13,815) | 2.617 mW (10,066) | 2.594 mW (10,001) |
+| hold buffers | 0.012 mW (420) | 0.012 mW (420) | 0.125 mW (590) | 0.139 mW (655) |
+| total | 1.974 mW | 1.974 mW | 8.040 mW beside the tiles | 8.028 mW beside the tiles |
 
 ## Test
 
@@ -103,20 +109,29 @@ those views beside it, then the cluster's whole `signoff run` and last the
 project's own checks on the netlists and parasitics that sign-off wrote
 (`make own-checks OWN_FROM=signoff`). `SIGNOFF_RECORD=--record` has both
 sign-offs write their figures to `runs/signoff.csv` in place of comparing
-them, for a run whose figures move. Pin the thread counts; release 1.1
-was run with `THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6 TILE_ROUTE_THREADS=14`.
+them, for a run whose figures move. Pin the thread counts; releases 1.1
+and 1.2 were run with `THREADS=6 CLUSTER_THREADS=8 SIGNOFF_JOBS=6 TILE_ROUTE_THREADS=14`.
 
 The repository keeps no tags, so a release is named by its commit and
-its run. Release 1.1 is commit 5e60db5: release-8 (runs/release-8.rst) ran
+its run. Release 1.2 is commit 8a4771d: release-9 (runs/release-9.rst) ran
 the command above with those thread counts from a clean clone of it with
-an empty build, alone on the machine's 15 cores except in its first
-37 minutes, which ran beside the end of release-7. It took 1 hour 57 minutes (7,037 s):
-the tile 35 minutes to its final views (detailed route on 14 threads),
-the cluster 30 minutes more to its views after the ECO (detailed route 8 minutes on 8 threads, the ECO with its route from the guides 14 minutes), its sign-off 31 minutes and the own checks 21. The commits after 5e60db5 change only documents, run
-records and `signoff/pending`. Release-7 at df5e666 (runs/release-7.rst),
-the run before it, built the same tile and the same cluster up to the
-ECO's reroute; its ECO left tiles 1 and 15 at 32.4 ps by flat timing, which
-5e60db5 mends (runs/cluster-eco-ring-1.rst).
+an empty build. It took 2 hours 6 minutes (7,590 s), its first 15 minutes beside CI:
+the tile 38 minutes to its final views (detailed route 30 minutes on 14
+threads), the cluster 39 minutes more to its views after the ECO, its
+sign-off 32 minutes and the own checks 18. The commits after 8a4771d change only documents,
+run records, `runs/signoff.csv` and `signoff/pending`. Its tile is byte for
+byte release-8's, and its cluster from the placed database on is byte for
+byte that of repairs-dev-1 (runs/repairs-dev-1.rst), the development run of
+the same RTL, constraints and flow at 630c59f. Release 1.2 has no ECO
+script or patch of its own: the repairs went into the RTL and the SDCs, and
+release-9 built the layout anew.
+
+Release 1.1 is commit 5e60db5: release-8 (runs/release-8.rst) ran the
+command above in the same way in 1 hour 57 minutes (7,037 s), its first
+37 minutes beside the end of release-7. Release-7 at df5e666
+(runs/release-7.rst), the run before it, built the same tile and the same
+cluster up to the ECO's reroute; its ECO left tiles 1 and 15 at 32.4 ps by
+flat timing, which 5e60db5 mends (runs/cluster-eco-ring-1.rst).
 
 Release 1.0 is commit 460d5ba, which records release-4 and
 brings these documents to its figures. Its flow,
@@ -203,41 +218,54 @@ installed.
 
 ## Open
 
-`signoff/pending` holds two rows: release 1.1's power target (`rxbf_cluster_power`) and its top register tree skew by sign-off's figure (`rxbf_cluster_clock_skew`); the ring skew row and the release run row of release-6 (302d0ea) were taken off on release-8 (5e60db5).
+`signoff/pending` holds two rows, both release 1.1 targets: the power target (`rxbf_cluster_power`) and the top register tree skew by sign-off's figure (`rxbf_cluster_clock_skew`).
 
 - Power. Release 1.1's target of 39.5 mW on the workload at TT is missed:
-  39.63 mW in release-8 at 5e60db5 (39.63 mW in release-7 at df5e666),
-  from 41.6 mW in release-4 at ef9f1a8. Two of the job's changes recovered it: the scripted top clock
-  tree (the top's clock network from 3.51 to about 2.13 mW) and hold repair
-  at its cause (hold buffers from about 23,700 in the cluster,
-  16 x 1,330 + 2,400, to 7,310, 0.20 mW in release-8's tiles and 0.12 mW in its top, 5e60db5). The tiles
-  take 31.59 mW of the total, 0.699 mW each in their clock network and
-  0.460 mW in their registers, so a third attempt belongs in the tile, for
-  example a clock tree with smaller leaf buffers or clock gates on the ring
-  port's registers; none was made.
+  39.62 mW in release-9 at 8a4771d (39.63 mW in release-8 at 5e60db5),
+  from 41.6 mW in release-4 at ef9f1a8. Two changes recovered most of it:
+  the scripted top clock tree (the top's clock network from 3.51 to
+  2.12 mW) and hold repair at its cause (hold buffers from about 23,700 in
+  the cluster, 16 x 1,330 + 2,400, to 7,375 in release-9: 0.20 mW in its
+  tiles and 0.14 mW in its top). The tiles take 31.59 mW of the total,
+  0.699 mW each in their clock network and 0.460 mW in their registers, so
+  a third attempt belongs in the tile, for example a clock tree with smaller
+  leaf buffers or clock gates on the ring port's registers. None was made.
 - Top register tree skew. Sign-off's clock skew figure of the cluster reads
-  71.6 ps in release-8 at 5e60db5 (69.4 ps in release-7 at df5e666)
+  78.4 ps in release-9 at 8a4771d (71.6 ps in release-8 at 5e60db5)
   against release 1.1's target of 60 ps; release-4's 118.8 ps (ef9f1a8)
-  was this figure. The own clock tree check,
-  over the top's 2,760 `clk` registers, reads 29.8 ps at SS, 25.4 ps at TT
-  and 27.0 ps at FF (release-8, 5e60db5). What sign-off's figure spans beyond those registers
-  was not examined. One attempt (the scripted tree) stands against this
-  target.
+  was this figure. The own clock tree check, over the top's 2,760 `clk`
+  registers, reads 40.3 ps at SS, 35.3 ps at TT and 33.2 ps at FF
+  (release-9). What sign-off's figure spans beyond those registers was not
+  examined. One attempt (the scripted tree) stands against this target.
+- The bench's `cfg_reset_rdata` test fails on the register port without
+  its `cfg_rst_n` term at one point of its sweep only, at a `cfg_clk`
+  period of 10 ns; its sweep at 2.9 ns passes on that fault too. A small
+  change of the clock phases could lose it, and a sweep over more phases
+  would make it sturdier.
+- Runs that hold two tests (`test=stop_restart+slow_tail` and
+  `test=reset_cfg+cfg_reset_rdata`, since the bench may have twelve runs
+  at most) start the second test from the first one's end state in
+  gate-level simulation, so its random and all-ones starts reach only the
+  first test of each pair.
 - The tile's tree stage picks the flavour of its `ring_inject` delay
   buffer on estimates that `replace_cell` has dropped (see
-  runs/cluster-tree-pairs-1.rst); the cluster's picks estimate the swapped
-  nets again, the tile's was left as release-6 (302d0ea) built it, so that the
-  tile repeats.
-- The ECO's ring trim lets a tap's registers end up to 14 ps from the
-  taps' target when its stops take faster flavours for their tiles
-  (up to 13.9 ps, row 0, in release-8 at 5e60db5;
-  runs/cluster-eco-ring-1.rst).
-- The tile's final utilization is 65.0% in release-8 at 5e60db5: the
-  specification's 62% is met at placement (61%), and the clock tree and hold buffers add the rest.
+  runs/cluster-tree-pairs-1.rst). The cluster's picks estimate the swapped
+  nets again, and the tile's was left as release-6 (302d0ea) built it, so
+  that the tile repeats.
+- The ECO's ring trim lets a tap's registers end some ps from the taps'
+  target when its stops take faster flavours for their tiles: up to 7.5 ps
+  (the north tap) in release-9, 13.9 ps (row 0) in release-8
+  (runs/cluster-eco-ring-1.rst).
+- The tile's final utilization is 65.0% in release-9: the specification's
+  62% is met at placement (61%), and the clock tree and hold buffers add the
+  rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
   cluster holds about 295,000 cells rather than 415,000.
 - The tree and route stages of the two levels still repeat their repair
   steps (`duplicates` lists `flow/cluster_route.tcl` against
-  `flow/route.tcl`), and two test helpers share their shape
+  `flow/route.tcl`), some test helpers share their shape
   (`scripts/test_power_breakdown.py` with `test_flat_timing.py` and
-  `test_handoff_readback.py`).
+  `test_handoff_readback.py`, `scripts/test_check_shift_timing.py` with
+  `test_check_clock_tree.py`), and the bench resets its state between the
+  tests of a run in a long list of assignments that repeats its
+  declarations.
