@@ -140,7 +140,13 @@ Against release 1.1's targets, still open: the power target of 39.5 mW is
 missed by 0.12 mW, and sign-off's top clock skew reads 78.4 ps against
 60 ps (own check 40.3 ps). Both stand in ``signoff/pending``.
 
-@HANDOFF@
+``make handoff`` on this build after the run: both read-backs pass. The
+hand-off's scan shift SDCs, written by the timer from the mode's SDC, hold
+each scan flop's SE pin (2,791 lines in the tile's, 2,783 in the
+cluster's) and not the port. The cluster's LEF and GDS agree on 210 pins
+and 402 shapes, and its ports hold +13.0 ps at FF and +40.1 ps at SS by
+the read-back, in both modes. The tile's ports hold +6.0 ps at FF. The
+tile's views kept their files' modification times (06:39 to 06:40).
 
 Picture: release-9.png is the routed cluster before the ECO (6_final),
 from flow/cluster_final_image.tcl.

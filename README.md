@@ -97,7 +97,8 @@ unconstrained. The shift simulation, the four-state simulation, the
 floorplan check and the shift timing check are each shown failing on a
 broken input. The cluster's goals, which now include its
 outline, need a layout and are judged by the whole sign-off only. CI took
-8 minutes 35 seconds on a clean clone of 373bd3e with an empty HOME.
+11 minutes 17 seconds on a clean clone of bbc8f34 with an empty HOME, the
+machine otherwise running only `make handoff`.
 
 ## Release
 
@@ -159,11 +160,11 @@ ECO's SPEF, and the SDC of each mode and corner written by the timer with
 every port budget resolved to a register clock pin (`scripts/handoff_sdc.tcl`), and
 reads every view back in fresh KLayout and OpenSTA sessions
 (`scripts/handoff_readback.py`, whose test is `make test-handoff-readback`).
-It ran on release-8's build (5e60db5) after that run, and both read-backs pass
-(runs/release-8.rst): the cluster's LEF and GDS agree on 210 pins and 402
-shapes, and its ports hold +4.8 ps at FF. It left the tile's views as
-`make signoff` wrote them (their files kept their times), so it no longer
-writes them again.
+It ran on release-9's build (8a4771d) after that run, and both read-backs
+pass (runs/release-9.rst): the cluster's LEF and GDS agree on 210 pins and
+402 shapes, and its ports hold +13.0 ps at FF in both modes. Its scan
+shift SDCs hold `scan_en` on the scan flops' SE pins. It left the tile's
+views as `make signoff` wrote them (their files kept their times).
 
 Other targets:
 
@@ -186,10 +187,15 @@ The RTL is frozen at commit f8e6da4. The last change before the freeze made
 the assertions wait for the reset pipeline, after gate-level simulation from
 random starts fired them at the first edges (runs/tile-signoff-1.rst). From
 the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it. One change came since: the beam port
-closes from reset stage 1 instead of the pin (commit 7472005, design review
-case RD-1), because the pin's path to `beam_valid` across the die failed
-setup by 31.9 ps in cluster-signoff-2. Coverage is part of CI from the
+failing test, and is recorded with it. Three changes came since. The beam
+port closes from reset stage 1 instead of the pin (commit 7472005, design
+review case RD-1), because the pin's path to `beam_valid` across the die
+failed setup by 31.9 ps in cluster-signoff-2. For release 1.2 the sequencer
+stalls on the exact count of committed edges in RUN (c6edf9c), because a
+stop after a frame whose last samples arrived slowly never drained (bench
+test `slow_tail`), and `cfg_rdata` loads only while `cfg_rst_n` is high
+(542c7ec), because a configuration reset during a read cleared it (bench
+test `cfg_reset_rdata`). Coverage is part of CI from the
 freeze (lines and branches at least 90%; both are at 100%, with no
 exclusion).
 
