@@ -272,6 +272,7 @@ installed.
   `flow/route.tcl`), some test helpers share their shape
   (`scripts/test_power_breakdown.py` with `test_flat_timing.py` and
   `test_handoff_readback.py`, `scripts/test_check_shift_timing.py` with
-  `test_check_clock_tree.py`), and the bench resets its state between the
+  `test_check_clock_tree.py`), `scripts/check_shift_timing.tcl` loads a
+  level as `scripts/check_clock_tree.tcl` does, and the bench resets its state between the
   tests of a run in a long list of assignments that repeats its
   declarations.
