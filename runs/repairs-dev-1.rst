@@ -107,3 +107,6 @@ What this run did not show: the new bench tests, which came after it, and
 the shift timing check as an own check on the final levels. The run's
 figures are a preview. The release run at the commit with the tests is
 release-9.
+
+Picture: the routed cluster before the ECO (6_final) of this run is byte for
+byte release-9's, whose picture is runs/release-9.png, so none is kept here.

@@ -121,7 +121,7 @@ the tile 38 minutes to its final views (detailed route 30 minutes on 14
 threads), the cluster 39 minutes more to its views after the ECO, its
 sign-off 32 minutes and the own checks 18. The commits after 8a4771d change only documents,
 run records, `runs/signoff.csv` and `signoff/pending`. Its tile is byte for
-byte release-8's, and its cluster from the placed database on is byte for
+byte release-8's, and its cluster from the tree stage on is byte for
 byte that of repairs-dev-1 (runs/repairs-dev-1.rst), the development run of
 the same RTL, constraints and flow at 630c59f. Release 1.2 has no ECO
 script or patch of its own: the repairs went into the RTL and the SDCs, and
@@ -231,7 +231,7 @@ installed.
   from 41.6 mW in release-4 at ef9f1a8. Two changes recovered most of it:
   the scripted top clock tree (the top's clock network from 3.51 to
   2.12 mW) and hold repair at its cause (hold buffers from about 23,700 in
-  the cluster, 16 x 1,330 + 2,400, to 7,375 in release-9: 0.20 mW in its
+  the cluster, 16 x 1,330 + 2,400, to 7,375 in release-9 at 8a4771d: 0.20 mW in its
   tiles and 0.14 mW in its top). The tiles take 31.59 mW of the total,
   0.699 mW each in their clock network and 0.460 mW in their registers, so
   a third attempt belongs in the tile, for example a clock tree with smaller
@@ -241,7 +241,7 @@ installed.
   against release 1.1's target of 60 ps; release-4's 118.8 ps (ef9f1a8)
   was this figure. The own clock tree check, over the top's 2,760 `clk`
   registers, reads 40.3 ps at SS, 35.3 ps at TT and 33.2 ps at FF
-  (release-9). What sign-off's figure spans beyond those registers was not
+  (release-9, 8a4771d). What sign-off's figure spans beyond those registers was not
   examined. One attempt (the scripted tree) stands against this target.
 - The bench's `cfg_reset_rdata` test fails on the register port without
   its `cfg_rst_n` term at one point of its sweep only, at a `cfg_clk`
@@ -260,9 +260,9 @@ installed.
   that the tile repeats.
 - The ECO's ring trim lets a tap's registers end some ps from the taps'
   target when its stops take faster flavours for their tiles: up to 7.5 ps
-  (the north tap) in release-9, 13.9 ps (row 0) in release-8
+  (the north tap) in release-9 at 8a4771d, 13.9 ps (row 0) in release-8 at 5e60db5
   (runs/cluster-eco-ring-1.rst).
-- The tile's final utilization is 65.0% in release-9: the specification's
+- The tile's final utilization is 65.0% in release-9 at 8a4771d: the specification's
   62% is met at placement (61%), and the clock tree and hold buffers add the
   rest.
 - The tile is about 64% of its cell estimate (runs/tile-synth-1.rst), so the
