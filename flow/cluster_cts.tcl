@@ -76,8 +76,9 @@ for {set row 0} {$row < 8} {incr row} {
 
 # Register sinks of clk by group
 # Each stop is a group, and so is each clock gate with the registers behind
-# it. The other registers and the lockup latches go to the tap nearest in
-# height, the strips' taps taking everything above or below the columns.
+# it. The other registers go to the tap nearest in height, the strips' taps
+# taking everything above or below the columns, and so do the lockup
+# latches, in groups of their own.
 proc tap_of_height {y} {
   global tap_y
   set best ""
@@ -104,6 +105,7 @@ for {set index 0} {$index <= 16} {incr index} {
 }
 set groups [dict create]
 set free [dict create]
+set lockups [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getIoType] ne "INPUT"} {
     continue
@@ -116,6 +118,8 @@ foreach iterm [$clock_net getITerms] {
     dict lappend groups stop_$index $iterm
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     dict set groups gate:$name {}
+  } elseif {[string match DLL* [[$inst getMaster] getName]]} {
+    dict lappend lockups [tap_of_height [lindex [inst_center $inst] 1]] $iterm
   } elseif {[[$inst getMaster] isSequential]} {
     dict lappend free [tap_of_height [lindex [inst_center $inst] 1]] $iterm
   } else {
@@ -135,9 +139,10 @@ proc net_loads {net} {
 
 # Leaf buffers in bands of at most 30 registers
 # A band follows the longer side of its registers' box, so that its wire
-# stays short. Every register of the cluster then sits exactly three
-# buffers below its tap: front, leaf and the register's own clock pin, with
-# a clock gate standing in for the front of its group.
+# stays short. Every flop of the cluster then sits exactly three buffers
+# below its tap: front, leaf and the register's own clock pin, with a clock
+# gate standing in for the front of its group. The lockup latches sit two
+# below it (see below).
 proc iterm_center {iterm} {
   return [inst_center [$iterm getInst]]
 }
@@ -167,8 +172,8 @@ proc chunks {items size} {
 proc sta_pins {iterms} {
   return [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
-proc clock_buffer {name iterms location} {
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta_pins $iterms] -location $location \
+proc clock_buffer {name iterms location {cell BUFx12f_ASAP7_75t_L}} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pins $iterms] -location $location \
     -buffer_name $name -net_name ${name}_net]
   return [[ord::get_db_block] findInst [get_full_name $buffer]]
 }
@@ -217,6 +222,21 @@ dict for {tap iterms} $free {
   foreach part [chunks [sorted_along $iterms] 90] {
     set inputs [leaves ${tap}_registers_$part_index $part]
     set front [clock_buffer ${tap}_registers_$part_index $inputs [centre_of $part]]
+    dict set fronts [$front getName] $tap
+    dict set group_pins [$front getName] [sta_pins $part]
+    incr part_index
+  }
+}
+# A lockup latch opens on the falling edge, which comes some 40 ps after
+# the rising edge at SS (register_arrival). Three buffers below its tap like
+# the flops, a latch would open up to 40 ps after the latest flop. Each
+# tap's latches hang on a BUFx4 leaf of their own, straight on the tap,
+# and the balance below brings their falling edge to the flops' rising
+# edge. A leaf serves at most 30 latches.
+dict for {tap iterms} $lockups {
+  set part_index 0
+  foreach part [chunks [sorted_along $iterms] 30] {
+    set front [clock_buffer ${tap}_lockups_$part_index $part [centre_of $part] BUFx4_ASAP7_75t_L]
     dict set fronts [$front getName] $tap
     dict set group_pins [$front getName] [sta_pins $part]
     incr part_index

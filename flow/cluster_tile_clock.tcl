@@ -90,10 +90,29 @@ proc tile_neighbour_pins {} {
   return $neighbours
 }
 
+# Clock arrival at a register's active edge
+# A flop takes the rising edge. A lockup latch (DLL) opens on the falling
+# edge, which is its arrival less half the period, the fall's place in the
+# clock's waveform. At SS the fall reaches the top's registers 27 to 47 ps
+# after the rise, the more the more BUFx4 stand on the way, so a latch
+# balanced on its rise opens that much after the flops around it.
+proc register_arrival {pin property} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match DLL* $master]} {
+    return [get_property $pin $property]
+  }
+  set clock [lindex [get_property $pin clocks] 0]
+  if {$clock eq ""} {
+    error "no clock reaches [get_full_name $pin]"
+  }
+  set fall [get_property $pin [string map {_rise _fall} $property]]
+  return [expr {$fall - [get_property $clock period] / 2.0}]
+}
+
 proc mean_arrival {pins property} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin $property]}]
+    set sum [expr {$sum + [register_arrival $pin $property]}]
   }
   return [expr {$sum / [llength $pins]}]
 }

@@ -209,11 +209,6 @@ for chain in chains:
         tail.disconnect()
         tail.connect(net)
 
-        # A lockup latch holds the bit on the clock of the flop that launches it
-        if following is not None and following[0] == "lockup":
-            latch = find_inst(following[1])
-            latch.findITerm("CLK").disconnect()
-            latch.findITerm("CLK").connect(find_inst(ordered[-1]).findITerm("CLK").getNet())
 
         reordered += [("flop", name, 1) for name in ordered]
         index = end

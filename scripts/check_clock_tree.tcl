@@ -119,14 +119,27 @@ foreach clock [get_clocks *] {
   }
 }
 
-# Latency of each register, midway between early and late
+# Latency of each register at its active edge, midway between early and late
+# A flop takes the rising edge. A lockup latch (DLL) opens on the falling
+# edge, whose arrival counts less half the period, the fall's place in the
+# clock's waveform.
 proc latency {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
+  set edge rise
+  set shift 0.0
+  if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock eq ""} {
+      fail_now "no clock reaches [get_full_name $pin]"
+    }
+    set edge fall
+    set shift [expr {[get_property $clock period] / 2.0}]
+  }
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
     fail_now "no clock arrival at [get_full_name $pin]"
   }
-  return [expr {($early + $late) / 2.0}]
+  return [expr {($early + $late) / 2.0 - $shift}]
 }
 
 # Insertion delay and skew of the level's own registers
