@@ -106,6 +106,7 @@ for {set index 0} {$index <= 16} {incr index} {
 set groups [dict create]
 set free [dict create]
 set lockups [dict create]
+set stop_fronts {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getIoType] ne "INPUT"} {
     continue
@@ -216,6 +217,7 @@ dict for {group iterms} $groups {
   set front [clock_buffer stop_clock_$index $inputs [centre_of $iterms]]
   dict set fronts [$front getName] [row_of_stop $index]
   dict set group_pins [$front getName] [sta_pins $iterms]
+  lappend stop_fronts [$front getName]
 }
 dict for {tap iterms} $free {
   set part_index 0
@@ -501,6 +503,78 @@ while 1 {
   set register_loads [list [get_pins [get_full_name $buffer]/A]]
   estimate_parasitics -placement
 }
+
+# Groups other than the stops, against the stops once the register trunk
+# has its delay
+# Each register delay step adds some 2 ps more to the falling edge than to
+# the rising edge at SS, so the lockup latches, balanced before those
+# steps, drift late against the flops. A group's last BUFx4 step also
+# lands up to 25 ps past its target when the group lacked little more than
+# the 9 ps that calls for one. Each group but the stops therefore takes for
+# its last step whichever of none or the three flavours leaves it nearest
+# the stops' mean, and a group without a step that is early by more than
+# 9 ps tries one. The stops stay as the stop trim left them, since the
+# tiles are balanced on them.
+proc step_below {name} {
+  set loads [net_loads [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]]
+  if {[llength $loads] != 1} {
+    error "delay step $name drives [llength $loads] pins, not one"
+  }
+  return [[[lindex $loads 0] getInst] getName]
+}
+proc remove_step {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [net_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+proc trim_group_step {front target} {
+  global heads
+  set head [dict get $heads $front]
+  set stem [regsub -all {\W+} $front _]_trim
+  if {$head eq $front} {
+    if {$target - [group_arrival $front] <= 9.0} {
+      return none
+    }
+    set head [delay_before $front $stem]
+    estimate_parasitics -placement
+  }
+  pick_flavor $head [list group_error $front $target] -placement 1
+  set kept_error [group_error $front $target]
+  set flavor [get_property [get_cells $head] ref_name]
+  set below [step_below $head]
+  remove_step $head
+  estimate_parasitics -placement
+  if {[group_error $front $target] <= $kept_error} {
+    dict set heads $front $below
+    return dropped
+  }
+  set head [delay_before $below $stem]
+  replace_cell [get_cells $head] $flavor
+  estimate_parasitics -placement
+  dict set heads $front $head
+  return kept
+}
+set stop_pins {}
+for {set index 0} {$index <= 16} {incr index} {
+  lappend stop_pins {*}[stop_clock_pins $index]
+}
+set stop_mean [mean_arrival $stop_pins arrival_max_rise]
+set trims [dict create none 0 dropped 0 kept 0]
+dict for {front tap} $fronts {
+  if {$front ni $stop_fronts} {
+    dict incr trims [trim_group_step $front $stop_mean]
+  }
+}
+puts [format "group trim against the stops' mean %.1f ps: %d steps dropped, %d kept, %d groups without" $stop_mean \
+  [dict get $trims dropped] [dict get $trims kept] [dict get $trims none]]
 
 # Delay on the tile side while a tile is early
 # A tile whose pairs lie early by more than half a buffer at SS takes one,
