@@ -232,13 +232,13 @@ dict for {tap iterms} $free {
 # A lockup latch opens on the falling edge, which comes some 40 ps after
 # the rising edge at SS (register_arrival). Three buffers below its tap like
 # the flops, a latch would open up to 40 ps after the latest flop. Each
-# tap's latches hang on a BUFx4 leaf of their own, straight on the tap,
+# tap's latches hang on a BUFx2 leaf of their own, straight on the tap,
 # and the balance below brings their falling edge to the flops' rising
-# edge. A leaf serves at most 30 latches.
+# edge. A leaf serves at most 30 latches; a tap has eight.
 dict for {tap iterms} $lockups {
   set part_index 0
   foreach part [chunks [sorted_along $iterms] 30] {
-    set front [clock_buffer ${tap}_lockups_$part_index $part [centre_of $part] BUFx4_ASAP7_75t_L]
+    set front [clock_buffer ${tap}_lockups_$part_index $part [centre_of $part] BUFx2_ASAP7_75t_L]
     dict set fronts [$front getName] $tap
     dict set group_pins [$front getName] [sta_pins $part]
     incr part_index
@@ -484,7 +484,12 @@ report_pair_skews $reports/cts_pairs_built.rpt "Ring register pairs as built, pl
 # Delay on the register side while a tile is late
 # Each step puts one more buffer between the centre and the register
 # trunk, so every register moves later together and the tile branch keeps
-# its place.
+# its place. The first step drives both halves' long wires and is a
+# BUFx12f. A later step drives only the step before it, and is a BUFx4
+# while the tiles lack more than 40 ps, a BUFx4's delay and more, and a
+# BUFx12f (some 16 ps) after: seven BUFx12f steps took 64 uW of the
+# workload's power at TT (release-9), a BUFx4 about 2 uW for twice the
+# delay.
 set centre_location [lmap value [$centre getLocation] {expr {$value / double($dbu)}}]
 set register_steps 0
 while 1 {
@@ -498,7 +503,11 @@ while 1 {
   if {[incr register_steps] > 20} {
     error [format "tiles still %.1f ps late on their pairs after 20 register delay steps" $late]
   }
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [concat {*}$register_loads] \
+  set cell BUFx12f_ASAP7_75t_L
+  if {$register_steps > 1 && $late + $pair_bias > 40.0} {
+    set cell BUFx4_ASAP7_75t_L
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [concat {*}$register_loads] \
     -location $centre_location -buffer_name register_trunk_delay -net_name register_trunk_delay_net]
   set register_loads [list [get_pins [get_full_name $buffer]/A]]
   estimate_parasitics -placement
