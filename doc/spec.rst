@@ -701,24 +701,42 @@ group front            one cell for each group of registers under a tap: a
                        itself for the registers behind it
 leaf                   a BUFx12f for each band of at most 30 registers,
                        along the longer side of the band's box
+lockup leaf            a BUFx2 straight on the tap for the tap's lockup
+                       latches (eight a tap, at most 30 a leaf)
 =====================  =================================================
 
-Every register of the top thus sits exactly three cells below its tap
-(front, leaf and its own clock pin). Stop k hangs on the tap of tile k's
-row, and stop 16 on the north strip's tap. The registers that are neither in
-a stop nor behind a clock gate (the sequencer, the register port's core
-side, the beam adder, the control rows' own registers, the lockup latches)
-go to the tap nearest in height. Neighbouring stops share the trunk down to
+Every flop of the top thus sits exactly three cells below its tap (front,
+leaf and its own clock pin), and every lockup latch two. Stop k hangs on
+the tap of tile k's row, and stop 16 on the north strip's tap. The
+registers that are neither in a stop nor behind a clock gate (the
+sequencer, the register port's core side, the beam adder, the control rows'
+own registers) go to the tap nearest in height, and so do the lockup
+latches, in groups of their own. Neighbouring stops share the trunk down to
 their quarter (rows 0 and 1, 2 and 3 and so on) or their half, so the hold
 check of a ring hop keeps most of its clock path in common. The clock gates
 of the ingest and output FIFOs and of the control rows' configuration
 registers are moved to the middle of their registers, so that the long wire
 in front of each is the tap's and the short one after it is the gate's own.
 
+Each register is measured at its active edge. A flop takes the rising
+edge. A lockup latch (DLLx1) is open while the clock is low and passes its
+data from the falling edge, so its arrival is that of the falling edge less
+half the period. At SS the falling edge reaches the top's registers some 34
+to 47 ps after the rising edge (release-9), about 2 ps more for each BUFx12f
+on the way and 6 ps for each BUFx4. A latch three cells below its tap
+therefore opened up to 40 ps after the flops beside it; on a leaf of its
+own straight on the tap it can be brought to them.
+
 The groups are then balanced against each other on nominal delays: a group
 whose registers are early by more than 9 ps against the latest group gets
 BUFx4 delay buffers in front of its front, the last in the threshold
 flavour that leaves the smallest error. A BUFx4 adds about 25 ps at SS.
+Once the register trunk has its delay steps (below), which move the
+latches' falling edge later than the flops' rising edge, each group but the
+stops takes for its last delay buffer whichever of none or the three
+flavours leaves it nearest the stops' mean arrival, and a group without one
+that is early by more than 9 ps tries one. The stops keep what the stop
+trim gives them, since the tiles are balanced on them.
 
 The tiles get a branch of their own from the centre, a binary tree down the
 central lane with the register trunk's geometry (a root at the middle of the
@@ -741,9 +759,11 @@ balance buffers take the threshold flavours (L, R, SL) that bring its mean
 arrival nearest the mean of all 17 stops at SS and FF together. Because the
 tile's own insertion (about 208 ps at SS at its ring port registers) is
 longer than the tile branch's lead over the register trunk, the register
-trunk then gets BUFx12f delay steps between the centre and its halves,
-which every register of the top shares, until every tile is at least 3 ps
-early on the middle of its pairs at SS. A tile that is still early by more
+trunk then gets delay steps between the centre and its halves, which every
+register of the top shares, until every tile is at least 3 ps early on the
+middle of its pairs at SS. The first step, which drives both halves, is a
+BUFx12f; a later one is a BUFx4 while the tiles lack more than 40 ps, and a
+BUFx12f after that. A tile that is still early by more
 than half a buffer gets a BUFx4 in front of its own buffer, and last each
 tile's branch buffer and delay buffers take the flavours that leave its
 worst pair smallest, judged as if the tile were 3 ps later. The tiles are
@@ -789,8 +809,9 @@ group keeps its stitched order, and the groups follow each other in the
 order of their flops' mean place in the stitched run. Neighbours in a chain
 then mostly share a leaf, and their hold check keeps the whole clock path in
 common, while the run still ends beside the lockup latch, tile or port that
-follows it. A lockup latch moves to the clock net of the flop that now
-launches into it. Each chain keeps its flops and its length, so the top's
+follows it. A lockup latch keeps its own leaf: it closes on the rising edge,
+which reaches it about 40 ps before the flop that launches into it, so the
+hold check at its input gains that much. Each chain keeps its flops and its length, so the top's
 chains through the tiles are unchanged.
 
 Configuration clock

@@ -668,3 +668,47 @@ clocks, so their hold figures are for information only.
      - 0
      - tile 2,601.1, top 2,050.3
      - release-9.rst
+   * - rel8
+     - 5e60db5
+     - cluster
+     - release-8's cluster again on release-9's tile, through sign-off's timing: clock skew 71.6 ps and mean arrival 508.3 ps at SS, release-8's figures
+     - cluster +16.8
+     -
+     - cluster +5.45
+     - 0
+     - 0
+     -
+     - skew-dev-1.rst
+   * - dev15
+     - 9834d73
+     - cluster
+     - lockup latches on leaves of their own, from release-9's placement, through sign-off's timing: clock skew 43.6 ps at SS
+     - cluster +4.4
+     -
+     - cluster +1.6
+     - 0
+     - 0
+     -
+     - skew-dev-1.rst
+   * - dev16
+     - 7f179a6
+     - cluster
+     - dev15 and the group trim, from release-9's placement: cluster SIGNOFF PASS and every own check; clock skew 36.7 ps at SS (sign-off and own check); flat ring skew 13.9 / 14.1 / 15.4 ps; 39.66 mW
+     - cluster +8.3
+     -
+     - cluster +6.2
+     - 0
+     - 0
+     - top 2,049.8
+     - skew-dev-1.rst
+   * - dev17
+     - 0384295
+     - cluster
+     - dev16, BUFx4 register trunk steps and BUFx2 lockup leaves, through sign-off's timing, clocks, electrical and power: clock skew 33.7 ps at SS; 12 tile delay buffers; 39.67 mW
+     - cluster +7.9
+     -
+     - cluster +3.3
+     - 0
+     - 0
+     -
+     - skew-dev-1.rst
