@@ -252,9 +252,9 @@ Each names the run that found it.
        a tap of their own, so the long wire is the tap's, in front of the
        gate, and the wire after it is short.
      - the ECO at 2c366bb: 98 endpoints, 176 buffers, hold +3.9 ps
-       (cluster-signoff-7); release-9 at 8a4771d: hold +10.0 ps at FF on
+       (cluster-signoff-7); release-10 at 0384295: hold +3.3 ps at FF on
        the extracted layout before the ECO, no hold buffer in the ECO,
-       hold +3.66 ps at FF in the cluster's sign-off
+       hold +3.3 ps at FF in the cluster's sign-off
    * - RR-2
      - high
      - The ECO routed its changes in its own session: it stopped on
@@ -314,9 +314,9 @@ Each names the run that found it.
        trims its flavour after the reroute.
      - cluster-eco-trial-2 on release-4's layout: 10 delay buffers, ring
        skew by flat timing 19.6, 15.8 and 19.2 ps at SS, TT and FF (23.6,
-       25.5 and 28.2 ps before); release-9 at 8a4771d, the release run of
-       release 1.2, whose back end balances each tile on its ring register
-       pairs from these figures: flat ring skew 14.4 / 14.5 / 16.9 ps at SS, TT
+       25.5 and 28.2 ps before); release-10 at 0384295, the release run of
+       release 1.3, whose back end balances each tile on its ring register
+       pairs from these figures: flat ring skew 17.8 / 15.8 / 18.6 ps at SS, TT
        and FF
 
 Clock plan of release 1.1
@@ -354,15 +354,17 @@ are the review's estimates, not run results.
        that leaves the smaller error at either corner.
      - cluster-tree-1 (tiles within 10.7 ps of their stops at SS and FF
        with the fork at the middle, 42.3 ps without); clock slew in the
-       cluster's sign-off of release-9 (PASS); ring skew by flat timing in
-       release-9's own checks, 14.4 / 14.5 / 16.9 ps at SS, TT and FF
+       cluster's sign-off of release-10 (PASS); ring skew by flat timing in
+       release-10's own checks, 17.8 / 15.8 / 18.6 ps at SS, TT and FF
    * - CR-2
      - low
      - The register trunk's delay steps drive both halves, 2 x 94.9 um of
        wire, 56 to 68 ps of slew on M4 and M5 by the review's model.
-     - None in the plan. The steps are BUFx12f, and the estimate of the
-       built tree gives 42.8 ps of slew at the last step at SS.
-     - cluster-tree-1; clock slew in the cluster's sign-off of release-9
+     - None in the plan. The step that drives the halves is a BUFx12f
+       (later steps, which drive only the step before them, may be BUFx4),
+       and the estimate of the built tree gives 42.8 ps of slew at the
+       last step at SS.
+     - cluster-tree-1; clock slew in the cluster's sign-off of release-10
        (PASS)
    * - CR-3
      - low
@@ -373,7 +375,7 @@ are the review's estimates, not run results.
      - None needed. The cluster's functional SDC holds ``scan_en`` low by
        case analysis (a written exception), so functional mode times no
        shift path at the top. Shift is timed in scan shift mode at 10 ns.
-     - cluster sign-off of release-9, scan shift mode (PASS), whose SDC
+     - cluster sign-off of release-10, scan shift mode (PASS), whose SDC
        holds the scan flops' SE pins so that every chain hop is timed
        (``make shift-timing-cluster``)
    * - CR-4
@@ -381,13 +383,15 @@ are the review's estimates, not run results.
      - A lockup latch at a tile's exit is clocked by the top, so the tile's
        last flop to the latch needs about 46 ps of hold at FF with OCV,
        more than clock-to-output and wire give.
-     - None in the structure. The scripted tree hangs the lockup latches
-       on the register taps nearest them, like the other free registers,
-       and hold repair buffers what remains. Those buffers are counted with
-       the scan hold buffers.
-     - hold at FF in the cluster's sign-off of release-9 (+3.66 ps);
-       the hold buffer counts of the tree and route stages (release-9:
-       521 at the tree, 655 after global route)
+     - None in the structure. The scripted tree hangs each tap's lockup
+       latches on a leaf of their own, straight on the tap, balanced at
+       their opening (falling) edge, so their closing rising edge comes
+       some 40 ps before the flops' and the hold check at their input
+       gains that much; hold repair buffers what remains. Those buffers are
+       counted with the scan hold buffers.
+     - hold at FF in the cluster's sign-off of release-10 (+3.3 ps in
+       both modes); the hold buffer counts of the tree and route stages
+       (release-10: 498 at the tree, 626 after global route)
    * - CR-5
      - low
      - The ring skew check takes one register pair per ring path, the
@@ -397,10 +401,10 @@ are the review's estimates, not run results.
        for every stop register that ``ring_inject`` reaches and fails a
        tile whose ``ring_inject`` group has other than 80 pairs
        (``scripts/flat_timing.tcl``, read for this entry; its ring-paths
-       item counted 3,792 pairs in release-7, release-8 and release-9). Since release
+       item counted 3,792 pairs in release-7 to release-10). Since release
        1.1 the back end balances each tile on the same pairs, the 80 of
        ``ring_inject`` included.
-     - ring-paths and ring-skew items of flat timing in release-9's own
+     - ring-paths and ring-skew items of flat timing in release-10's own
        checks
    * - CR-6
      - note
@@ -408,7 +412,7 @@ are the review's estimates, not run results.
        so their hop shares only the trunk above the centre, about 11 ps of
        hold derate at FF against 6 to 8 ps for hops within a half.
      - None in the structure. Hold repair covers those hops.
-     - hold at FF in the cluster's sign-off of release-9 (+3.66 ps)
+     - hold at FF in the cluster's sign-off of release-10 (+3.3 ps)
    * - CR-7
      - high
      - Found in cluster-route-7, not by the review. Detailed routing
@@ -426,4 +430,4 @@ are the review's estimates, not run results.
        whose ECO still left tiles 1 and 15 at 32.4 ps by flat timing when
        two taps' steps came out later than predicted, and the ring trim
        after the reroute that followed (runs/cluster-eco-ring-1.rst);
-       release-9's flat ring skew, 14.4 / 14.5 / 16.9 ps at SS, TT and FF
+       release-10's flat ring skew, 17.8 / 15.8 / 18.6 ps at SS, TT and FF

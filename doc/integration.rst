@@ -171,25 +171,24 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin
-(release-9 at 8a4771d, the release run of 1.2, in ps, rise, as the views
+(release-10 at 0384295, the release run of 1.3, in ps, rise, as the views
 of ``make cluster-views-final`` write them):
 
 ===========  =================  =================  =================
 clock        SS min / max       TT min / max       FF min / max
 ===========  =================  =================  =================
-``clk``      285.0 / 529.2      227.3 / 411.0      194.3 / 214.2
-``cfg_clk``  46.4 / 53.0        35.8 / 40.8        29.7 / 34.0
+``clk``      281.3 / 532.2      223.4 / 252.4      190.4 / 215.6
+``cfg_clk``  46.4 / 53.1        35.7 / 40.8        29.7 / 34.0
 ===========  =================  =================  =================
 
 The own clock tree check measures the insertion over the top's 2,760
-``clk`` registers at 509.0 ps at SS, 391.5 ps at TT and 325.0 ps at
-FF (mean), with 40.3, 35.3 and 33.2 ps of skew; sign-off reads the
-mean arrival at 510.0 ps at SS and a clock skew of 78.4 ps, whose span
-beyond those registers was not examined (see the README, Open). The
-views' maximum clock tree path at SS and TT now reaches the latest of
-those registers, while at FF, and at every corner of release 1.1's views,
-it lies some 100 to 200 ps below them. Which sinks the timer takes for it
-was not examined. The port
+``clk`` registers, each at its active edge (the falling edge less half the
+period at the 64 lockup latches), at 516.9 ps at SS, 396.0 ps at TT and
+327.0 ps at FF (mean), with 33.7, 29.6 and 31.0 ps of skew; sign-off reads
+the same 516.9 ps and 33.7 ps at SS. The views' maximum clock tree path at
+SS, 532.2 ps, lies within 2 ps of the latest of those registers (533.8 ps),
+while at TT and FF it lies some 100 to 160 ps below them. Which sinks the timer takes for it was not
+examined. The port
 budgets below count from the mean arrival at the registers, so the SoC
 clock tree should allow for it. Inside the cluster, each tile's own view
 gives its clock tree paths as 162.7 to 214.2 ps at SS, 121.1 to 159.8 ps at
@@ -290,13 +289,13 @@ and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 32 ``VDD`` and 21
 the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
-own. On the workload at TT the cluster draws 39.62 mW, 31.59 mW of it in
-the tiles (1.974 mW each), and the static drop is 0.79% at the tile pins
-and the top's cells, with 0.16% inside a tile (release-9's sign-off). By
-group of cells (``make power-breakdown``, release-9): a tile's clock
+own. On the workload at TT the cluster draws 39.67 mW, 31.59 mW of it in
+the tiles (1.974 mW each), and the static drop is 0.77% at the tile pins
+and the top's cells, with 0.16% inside a tile (release-10's sign-off). By
+group of cells (``make power-breakdown``, release-10): a tile's clock
 network 0.699 mW, registers 0.460 mW, logic 0.803 mW and hold buffers
-0.012 mW; the top's clock network 2.123 mW, registers 3.172 mW, logic
-2.594 mW and hold buffers 0.139 mW.
+0.012 mW; the top's clock network 2.173 mW, registers 3.170 mW, logic
+2.595 mW and hold buffers 0.135 mW.
 
 Programming
 -----------
@@ -374,16 +373,15 @@ applied later, so the host must repeat it after the stop.
 Open items at hand-off
 ----------------------
 
-The views come from release-9's build (runs/release-9.rst), the release
-run of 1.2: ``make signoff`` from an empty build at 8a4771d, with SIGNOFF
+The views come from release-10's build (runs/release-10.rst), the release
+run of 1.3: ``make signoff`` from an empty build at 0384295, with SIGNOFF
 PASS at both levels and every own check passing. The pending list holds
-release 1.1's power target and its top clock skew target by sign-off's
-figure (see the README, Open). What the integrator should still know:
+release 1.1's power target (see the README, Open). What the integrator
+should still know:
 
-* Ring skew by flat timing: 14.4 ps at SS, 14.5 ps at TT and 16.9 ps at FF
-  against 30 ps, the worst between tile 5's ``ring_inject`` register and
-  stop 5 at SS. Sign-off times the tiles by their views and does not see
+* Ring skew by flat timing: 17.8 ps at SS, 15.8 ps at TT and 18.6 ps at FF
+  against 30 ps. Sign-off times the tiles by their views and does not see
   it.
-* The margins at FF are small: hold +3.66 ps at the cluster, +13.0 ps at
-  its inputs by the read-back of these views, +3.7 ps by flat timing, and
+* The margins at FF are small: hold +3.3 ps at the cluster, +7.4 ps at
+  its inputs by the read-back of these views, +3.3 ps by flat timing, and
   +5.96 ps in the tile.

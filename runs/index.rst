@@ -712,3 +712,14 @@ clocks, so their hold figures are for information only.
      - 0
      -
      - skew-dev-1.rst
+   * - release-10
+     - 0384295
+     - both
+     - release 1.3: make signoff from an empty build, 1 h 46 min: SIGNOFF PASS at both levels and every own check; top clock skew 33.7 ps at SS (sign-off and own check, from 78.4 ps); flat ring skew 17.8 / 15.8 / 18.6 ps; hold buffers tile 420, top 626; 39.67 mW
+     - tile +13.25, cluster +7.9
+     -
+     - tile +5.96, cluster +3.3
+     - 0
+     - 0
+     - tile 2,601.1, top 2,050.8
+     - release-10.rst
