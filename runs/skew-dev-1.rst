@@ -140,3 +140,12 @@ left every tile early by more than half a buffer, the tile balance added a
 BUFx4 in front of each of the 12 tiles that were, and those took more than
 was saved: dev17 read 39.67 mW, 6 uW over dev16. That change is in
 release-10 (0384295), which was started before dev17 ended.
+
+Layout pictures
+---------------
+
+The pictures that the final stage draws of the filled cluster, before the
+ECO: dev15 in runs/skew-dev-1-dev15.png and
+dev16 in runs/skew-dev-1-dev16.png. dev17's layout is release-10's, byte
+for byte from the tree stage on, and its picture is runs/release-10.png.
+rel8's cluster is release-8's, whose picture is runs/release-8.png.

@@ -257,17 +257,18 @@ installed.
   whose delay buffers cost more (runs/release-10.rst). dev16 at 7f179a6,
   without that change, read 39.66 mW. Two changes recovered most of the
   power since release-4: the scripted top clock tree (the top's clock
-  network from 3.51 to 2.17 mW) and hold repair at its cause (hold buffers
+  network from 3.51 mW in release-4 to 2.17 mW in release-10 at 0384295) and hold repair at its cause (hold buffers
   from about 23,700 in the cluster, 16 x 1,330 + 2,400, to 7,346 in
-  release-10: 0.20 mW in its tiles and 0.14 mW in its top). The tiles take
+  release-10 at 0384295: 0.20 mW in its tiles and 0.14 mW in its top). The tiles take
   31.59 mW of the total, 0.699 mW each in their clock network and
   0.460 mW in their registers, so a third attempt belongs in the tile, for
   example a clock tree with smaller leaf buffers or clock gates on the ring
   port's registers. None was made.
 - The own clock tree check's active-edge measure has no test of its own:
   the check sets no bound on the top's skew, so no bad input makes it fail.
-  On release-9's sign-off outputs it gives sign-off's figures (78.4 ps
-  skew, 510.0 ps mean arrival at SS).
+  The check of 9834d73, run on the sign-off outputs of release-9
+  (8a4771d), gives sign-off's figures (78.4 ps skew, 510.0 ps mean arrival
+  at SS; runs/skew-dev-1.rst).
 - The bench's `cfg_reset_rdata` test fails on the register port without
   its `cfg_rst_n` term at one point of its sweep only, at a `cfg_clk`
   period of 10 ns; its sweep at 2.9 ns passes on that fault too. A small
@@ -288,7 +289,8 @@ installed.
   to +6.3 ps in release-10 at 0384295, up to 7.5 ps in release-9 at
   8a4771d (runs/cluster-eco-ring-1.rst).
 - After routing only the taps are trimmed, not the groups under them, so
-  groups drift apart by up to about 20 ps in detailed routing
+  groups drift apart by up to about 20 ps in detailed routing (release-9
+  at 8a4771d against release-8 at 5e60db5)
   (runs/skew-dev-1.rst).
 - The tile's final utilization is 65.0% in release-10 at 0384295: the specification's
   62% is met at placement (61%), and the clock tree and hold buffers add the
