@@ -727,10 +727,15 @@ on the way and 6 ps for each BUFx4. A latch three cells below its tap
 therefore opened up to 40 ps after the flops beside it; on a leaf of its
 own straight on the tap it can be brought to them.
 
-The groups are then balanced against each other on nominal delays: a group
-whose registers are early by more than 9 ps against the latest group gets
-BUFx4 delay buffers in front of its front, the last in the threshold
-flavour that leaves the smallest error. A BUFx4 adds about 25 ps at SS.
+The groups are then balanced against each other on nominal delays. A
+delay buffer in front of a quarter or a tap delays every group below it
+for the power of one, so a quarter, and then a tap, whose groups all lie
+early against the latest group first gets BUFx4 delay buffers in front of
+its own buffer while its latest group lacks more than 20 ps, the last in
+the threshold flavour that brings that group nearest the latest. Then a
+group whose registers are still early by more than 9 ps gets BUFx4 delay
+buffers in front of its front, the last in the threshold flavour that
+leaves the smallest error. A BUFx4 adds about 25 ps at SS.
 Once the register trunk has its delay steps (below), which move the
 latches' falling edge later than the flops' rising edge, each group but the
 stops takes for its last delay buffer whichever of none or the three
@@ -763,7 +768,10 @@ trunk then gets delay steps between the centre and its halves, which every
 register of the top shares, until every tile is at least 3 ps early on the
 middle of its pairs at SS. The first step, which drives both halves, is a
 BUFx12f; a later one is a BUFx4 while the tiles lack more than 40 ps, and a
-BUFx12f after that. A tile that is still early by more
+BUFx12f after that. The last step then takes whichever of BUFx12f and,
+where it drives only the step before it, BUFx4, each in the three
+flavours, leaves the tiles' pairs nearest 3 ps early with no tile late,
+since a whole step can leave every tile early. A tile that is still early by more
 than half a buffer gets a BUFx4 in front of its own buffer, and last each
 tile's branch buffer and delay buffers take the flavours that leave its
 worst pair smallest, judged as if the tile were 3 ps later. The tiles are

@@ -430,6 +430,52 @@ set group_target 0.0
 dict for {front tap} $fronts {
   set group_target [expr {max($group_target, [group_arrival $front])}]
 }
+
+# Steps shared by the groups below a quarter or a tap
+# Where every group below a quarter or a tap lies early against the
+# target, a step in front of its buffer delays them all, where the rounds
+# below give each group steps of its own: release-10's 76 group steps took
+# some 2.5 uW each of the workload's power at TT. A quarter, then a tap,
+# takes BUFx4 steps while its latest group lacks more than 20 ps, the last
+# in the flavour that brings that group nearest the target; the groups
+# then take what they still lack in the rounds. The steps' names keep
+# clear of clock_tap_, by which the ECO finds the taps.
+proc latest_below {taps} {
+  global fronts
+  set latest -1e9
+  dict for {front tap} $fronts {
+    if {$tap in $taps} {
+      set latest [expr {max($latest, [group_arrival $front])}]
+    }
+  }
+  return $latest
+}
+proc latest_error {taps target} {
+  return [expr {abs($target - [latest_below $taps])}]
+}
+proc shared_steps {input stem taps} {
+  global group_target
+  set head [[$input getInst] getName]
+  set steps 0
+  while {$group_target - [latest_below $taps] > 20.0} {
+    set head [delay_before $head $stem]
+    estimate_parasitics -placement
+    incr steps
+  }
+  if {$steps} {
+    pick_flavor $head [list latest_error $taps $group_target] -placement 1
+  }
+  return $steps
+}
+set shared 0
+foreach members $quarters input $quarter_inputs index {0 1 2 3} {
+  incr shared [shared_steps $input quarter_step_$index $members]
+}
+dict for {tap input} $tap_inputs {
+  incr shared [shared_steps $input tap_step_$tap [list $tap]]
+}
+puts "shared delay steps $shared"
+
 set group_steps 0
 set heads [dict create]
 dict for {front tap} $fronts {
@@ -507,10 +553,50 @@ while 1 {
   if {$register_steps > 1 && $late + $pair_bias > 40.0} {
     set cell BUFx4_ASAP7_75t_L
   }
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [concat {*}$register_loads] \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [concat {*}$register_loads] \
     -location $centre_location -buffer_name register_trunk_delay -net_name register_trunk_delay_net]
   set register_loads [list [get_pins [get_full_name $buffer]/A]]
   estimate_parasitics -placement
+}
+
+# The last register delay step's cell
+# The steps stop once no tile is later than -pair_bias, which can leave
+# the tiles early by up to a whole step: in release-10 the last steps left
+# twelve tiles more than 15 ps early, and the tile delay steps that took
+# them back cost 39 uW. The last step therefore takes whichever of BUFx12f
+# and, where it drives only the step before it, BUFx4, each in three
+# flavours, leaves the tiles' pairs nearest -pair_bias with no tile late.
+proc trunk_error {pairs offsets bias} {
+  set worst 0.0
+  set late -1e9
+  for {set index 0} {$index < 16} {incr index} {
+    set centre [tile_pair_centre $index [lindex $pairs $index] $offsets]
+    set worst [expr {max($worst, abs($centre + $bias))}]
+    set late [expr {max($late, $centre)}]
+  }
+  if {$late > 0.0} {
+    return [expr {1e6 + $late}]
+  }
+  return $worst
+}
+if {$register_steps} {
+  set candidates {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_SL}
+  if {$register_steps > 1} {
+    lappend candidates BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL
+  }
+  set best ""
+  foreach cell $candidates {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set error [trunk_error $pairs $offsets $pair_bias]
+    if {$best eq "" || $error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell $buffer $best
+  estimate_parasitics -placement
+  puts [format "last register delay step %s: tiles' pairs within %.1f ps of -%.1f ps" $best $best_error $pair_bias]
 }
 
 # Groups other than the stops, against the stops once the register trunk
