@@ -252,9 +252,9 @@ Each names the run that found it.
        a tap of their own, so the long wire is the tap's, in front of the
        gate, and the wire after it is short.
      - the ECO at 2c366bb: 98 endpoints, 176 buffers, hold +3.9 ps
-       (cluster-signoff-7); release-10 at 0384295: hold +3.3 ps at FF on
+       (cluster-signoff-7); release-11 at 2e081e3: hold +8.4 ps at FF on
        the extracted layout before the ECO, no hold buffer in the ECO,
-       hold +3.3 ps at FF in the cluster's sign-off
+       hold +3.7 ps at FF in the cluster's sign-off
    * - RR-2
      - high
      - The ECO routed its changes in its own session: it stopped on
@@ -314,9 +314,9 @@ Each names the run that found it.
        trims its flavour after the reroute.
      - cluster-eco-trial-2 on release-4's layout: 10 delay buffers, ring
        skew by flat timing 19.6, 15.8 and 19.2 ps at SS, TT and FF (23.6,
-       25.5 and 28.2 ps before); release-10 at 0384295, the release run of
-       release 1.3, whose back end balances each tile on its ring register
-       pairs from these figures: flat ring skew 17.8 / 15.8 / 18.6 ps at SS, TT
+       25.5 and 28.2 ps before); release-11 at 2e081e3, the release run of
+       release 1.4, whose back end balances each tile on its ring register
+       pairs from these figures: flat ring skew 12.4 / 13.3 / 15.0 ps at SS, TT
        and FF
 
 Clock plan of release 1.1
@@ -354,8 +354,8 @@ are the review's estimates, not run results.
        that leaves the smaller error at either corner.
      - cluster-tree-1 (tiles within 10.7 ps of their stops at SS and FF
        with the fork at the middle, 42.3 ps without); clock slew in the
-       cluster's sign-off of release-10 (PASS); ring skew by flat timing in
-       release-10's own checks, 17.8 / 15.8 / 18.6 ps at SS, TT and FF
+       cluster's sign-off of release-11 (PASS); ring skew by flat timing in
+       release-11's own checks, 12.4 / 13.3 / 15.0 ps at SS, TT and FF
    * - CR-2
      - low
      - The register trunk's delay steps drive both halves, 2 x 94.9 um of
@@ -364,7 +364,7 @@ are the review's estimates, not run results.
        (later steps, which drive only the step before them, may be BUFx4),
        and the estimate of the built tree gives 42.8 ps of slew at the
        last step at SS.
-     - cluster-tree-1; clock slew in the cluster's sign-off of release-10
+     - cluster-tree-1; clock slew in the cluster's sign-off of release-11
        (PASS)
    * - CR-3
      - low
@@ -375,7 +375,7 @@ are the review's estimates, not run results.
      - None needed. The cluster's functional SDC holds ``scan_en`` low by
        case analysis (a written exception), so functional mode times no
        shift path at the top. Shift is timed in scan shift mode at 10 ns.
-     - cluster sign-off of release-10, scan shift mode (PASS), whose SDC
+     - cluster sign-off of release-11, scan shift mode (PASS), whose SDC
        holds the scan flops' SE pins so that every chain hop is timed
        (``make shift-timing-cluster``)
    * - CR-4
@@ -389,9 +389,9 @@ are the review's estimates, not run results.
        some 40 ps before the flops' and the hold check at their input
        gains that much; hold repair buffers what remains. Those buffers are
        counted with the scan hold buffers.
-     - hold at FF in the cluster's sign-off of release-10 (+3.3 ps in
+     - hold at FF in the cluster's sign-off of release-11 (+3.7 ps in
        both modes); the hold buffer counts of the tree and route stages
-       (release-10: 498 at the tree, 626 after global route)
+       (release-11: 488 at the tree, 625 after global route)
    * - CR-5
      - low
      - The ring skew check takes one register pair per ring path, the
@@ -401,10 +401,10 @@ are the review's estimates, not run results.
        for every stop register that ``ring_inject`` reaches and fails a
        tile whose ``ring_inject`` group has other than 80 pairs
        (``scripts/flat_timing.tcl``, read for this entry; its ring-paths
-       item counted 3,792 pairs in release-7 to release-10). Since release
+       item counted 3,792 pairs in release-7 to release-11). Since release
        1.1 the back end balances each tile on the same pairs, the 80 of
        ``ring_inject`` included.
-     - ring-paths and ring-skew items of flat timing in release-10's own
+     - ring-paths and ring-skew items of flat timing in release-11's own
        checks
    * - CR-6
      - note
@@ -412,7 +412,7 @@ are the review's estimates, not run results.
        so their hop shares only the trunk above the centre, about 11 ps of
        hold derate at FF against 6 to 8 ps for hops within a half.
      - None in the structure. Hold repair covers those hops.
-     - hold at FF in the cluster's sign-off of release-10 (+3.3 ps)
+     - hold at FF in the cluster's sign-off of release-11 (+3.7 ps)
    * - CR-7
      - high
      - Found in cluster-route-7, not by the review. Detailed routing
@@ -430,4 +430,4 @@ are the review's estimates, not run results.
        whose ECO still left tiles 1 and 15 at 32.4 ps by flat timing when
        two taps' steps came out later than predicted, and the ring trim
        after the reroute that followed (runs/cluster-eco-ring-1.rst);
-       release-10's flat ring skew, 17.8 / 15.8 / 18.6 ps at SS, TT and FF
+       release-11's flat ring skew, 12.4 / 13.3 / 15.0 ps at SS, TT and FF

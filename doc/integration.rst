@@ -171,24 +171,24 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The
 cluster's Liberty views state the clock tree paths from each clock pin
-(release-10 at 0384295, the release run of 1.3, in ps, rise, as the views
+(release-11 at 2e081e3, the release run of 1.4, in ps, rise, as the views
 of ``make cluster-views-final`` write them):
 
 ===========  =================  =================  =================
 clock        SS min / max       TT min / max       FF min / max
 ===========  =================  =================  =================
-``clk``      281.3 / 532.2      223.4 / 252.4      190.4 / 215.6
-``cfg_clk``  46.4 / 53.1        35.7 / 40.8        29.7 / 34.0
+``clk``      452.3 / 323.0      352.2 / 415.3      295.9 / 214.8
+``cfg_clk``  46.4 / 52.8        35.7 / 40.6        29.7 / 33.8
 ===========  =================  =================  =================
 
 The own clock tree check measures the insertion over the top's 2,760
 ``clk`` registers, each at its active edge (the falling edge less half the
-period at the 64 lockup latches), at 516.9 ps at SS, 396.0 ps at TT and
-327.0 ps at FF (mean), with 33.7, 29.6 and 31.0 ps of skew; sign-off reads
-the same 516.9 ps and 33.7 ps at SS. The views' maximum clock tree path at
-SS, 532.2 ps, lies within 2 ps of the latest of those registers (533.8 ps),
-while at TT and FF it lies some 100 to 160 ps below them. Which sinks the timer takes for it was not
-examined. The port
+period at the 64 lockup latches), at 522.2 ps at SS, 403.5 ps at TT and
+336.4 ps at FF (mean), with 40.8, 29.7 and 26.9 ps of skew; sign-off reads
+the same 522.2 ps and 40.8 ps at SS. The views' clock tree paths do not
+bound those registers: at SS the minimum rise path (452.3 ps) is longer
+than the maximum (323.0 ps), and both lie below the registers' 500.3 to
+541.1 ps. Which sinks the timer takes for them was not examined. The port
 budgets below count from the mean arrival at the registers, so the SoC
 clock tree should allow for it. Inside the cluster, each tile's own view
 gives its clock tree paths as 162.7 to 214.2 ps at SS, 121.1 to 159.8 ps at
@@ -289,13 +289,13 @@ and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 32 ``VDD`` and 21
 the same net cross, so a bump grid with that pitch and offset lands on the
 mesh directly. Of the 3% static drop allowed on each rail, 2.2% is the
 cluster mesh's share from these points to the tile pins and 0.8% the tiles'
-own. On the workload at TT the cluster draws 39.67 mW, 31.59 mW of it in
-the tiles (1.974 mW each), and the static drop is 0.77% at the tile pins
-and the top's cells, with 0.16% inside a tile (release-10's sign-off). By
-group of cells (``make power-breakdown``, release-10): a tile's clock
+own. On the workload at TT the cluster draws 39.61 mW, 31.59 mW of it in
+the tiles (1.974 mW each), and the static drop is 0.78% at the tile pins
+and the top's cells, with 0.16% inside a tile (release-11's sign-off). By
+group of cells (``make power-breakdown``, release-11): a tile's clock
 network 0.699 mW, registers 0.460 mW, logic 0.803 mW and hold buffers
-0.012 mW; the top's clock network 2.173 mW, registers 3.170 mW, logic
-2.595 mW and hold buffers 0.135 mW.
+0.012 mW; the top's clock network 2.118 mW, registers 3.169 mW, logic
+2.594 mW and hold buffers 0.134 mW.
 
 Programming
 -----------
@@ -373,15 +373,15 @@ applied later, so the host must repeat it after the stop.
 Open items at hand-off
 ----------------------
 
-The views come from release-10's build (runs/release-10.rst), the release
-run of 1.3: ``make signoff`` from an empty build at 0384295, with SIGNOFF
+The views come from release-11's build (runs/release-11.rst), the release
+run of 1.4: ``make signoff`` from an empty build at 2e081e3, with SIGNOFF
 PASS at both levels and every own check passing. The pending list holds
 release 1.1's power target (see the README, Open). What the integrator
 should still know:
 
-* Ring skew by flat timing: 17.8 ps at SS, 15.8 ps at TT and 18.6 ps at FF
+* Ring skew by flat timing: 12.4 ps at SS, 13.3 ps at TT and 15.0 ps at FF
   against 30 ps. Sign-off times the tiles by their views and does not see
   it.
-* The margins at FF are small: hold +3.3 ps at the cluster, +7.4 ps at
-  its inputs by the read-back of these views, +3.3 ps by flat timing, and
+* The margins at FF are small: hold +3.7 ps at the cluster, +5.8 ps at
+  its inputs by the read-back of these views, +3.7 ps by flat timing, and
   +5.96 ps in the tile.

@@ -1097,34 +1097,35 @@ is repaired after the clock tree.
 Final sizes and margins
 -----------------------
 
-The figures below come from the release run of release 1.3 (release-10 at
-0384295, runs/release-10.rst): ``make signoff`` from an empty build, with
+The figures below come from the release run of release 1.4 (release-11 at
+2e081e3, runs/release-11.rst): ``make signoff`` from an empty build, with
 the tile's and the cluster's whole sign-off, both SIGNOFF PASS, and the own
-checks on their outputs. Release-10's tile is byte for byte release-9's
-(release 1.2, 8a4771d), whose cluster stands in the last column.
+checks on their outputs. Release-11's tile signs off with release-10's
+figures to the last digit; release-10's cluster (release 1.3, 0384295)
+stands in the last column.
 
 ===============================  ===================  =========================  =========================
-figure                           tile, release-10     cluster, release-10        cluster, release-9
+figure                           tile, release-11     cluster, release-11        cluster, release-10
 ===============================  ===================  =========================  =========================
 outline (um)                     90.936 x 45.36       194.928 x 393.930          194.928 x 393.930
 die area (um2)                   4,124.9              76,788                     76,788
-placed cells                     17,566               13,820 of the top          13,813 of the top
-cell area (um2)                  2,601.1              2,050.8                    2,050.3
+placed cells                     17,566               13,775 of the top          13,820 of the top
+cell area (um2)                  2,601.1              2,047.0                    2,050.8
 utilization                      65.0% (61% placed)   88.9% with the tiles       88.9% with the tiles
 channels between tiles           -                    2.064 um                   2.064 um
-clock insertion at SS            215.4 ps mean        516.9 ps                   510.0 ps
-clock skew at SS                 37.1 ps              33.7 ps                    78.4 ps
-setup WNS at SS, func            +13.25 ps            +7.9 ps                    +5.5 ps
-setup WNS at TT and FF, func     +182.2, +270.6 ps    +155.2, +212.0 ps          +155.4, +212.0 ps
-hold WNS at FF, TT and SS, func  +5.96, +11.2, +15.6  +3.3, +12.8, +25.4         +3.66, +10.0, +18.0
-setup and hold WNS at SS, shift  +6,368.2, +23.2 ps   +4,671.9, +25.4 ps         +4,615.7, +18.0 ps
-IR drop                          0.16%                0.77%                      0.79%
-power on the workload at TT      1.97 mW              39.67 mW                   39.62 mW
-ring skew by flat timing         -                    17.8 SS, 15.8 TT, 18.6 FF  14.4 SS, 14.5 TT, 16.9 FF
+clock insertion at SS            215.4 ps mean        522.2 ps                   516.9 ps
+clock skew at SS                 37.1 ps              40.8 ps                    33.7 ps
+setup WNS at SS, func            +13.25 ps            +12.1 ps                   +7.9 ps
+setup WNS at TT and FF, func     +182.2, +270.6 ps    +151.9, +215.9 ps          +155.2, +212.0 ps
+hold WNS at FF, TT and SS, func  +5.96, +11.2, +15.6  +3.7, +12.6, +23.3         +3.3, +12.8, +25.4
+setup and hold WNS at SS, shift  +6,368.2, +23.2 ps   +4,673.6, +23.3 ps         +4,671.9, +25.4 ps
+IR drop                          0.16%                0.78%                      0.77%
+power on the workload at TT      1.97 mW              39.61 mW                   39.67 mW
+ring skew by flat timing         -                    12.4 SS, 13.3 TT, 15.0 FF  17.8 SS, 15.8 TT, 18.6 FF
 layout rules                     clean                clean                      clean
 ===============================  ===================  =========================  =========================
 
 The clock figures are sign-off's, each register at its active edge (the
 falling edge less half the period at a lockup latch); the own clock tree
-check reads the same at SS, and 29.6 and 31.0 ps of skew at TT and FF. The
+check reads the same at SS, and 29.7 and 26.9 ps of skew at TT and FF. The
 tile's ring port registers arrive at 205.4 to 210.6 ps at SS in its view.

@@ -723,3 +723,47 @@ clocks, so their hold figures are for information only.
      - 0
      - tile 2,601.1, top 2,050.8
      - release-10.rst
+   * - dev18
+     - 2e081e3
+     - cluster
+     - shared group steps and the last trunk step's pick, from release-10's placement, through sign-off's timing, power, clocks and electrical: 38 group steps (76 before), 0 tile steps (12); the top's own cells 7.998 mW
+     - cluster +4.99
+     -
+     - cluster +3.02
+     - 0
+     - not run
+     -
+     - power-dev-1.rst
+   * - dev19
+     - not committed
+     - cluster
+     - dev18 and BUFx4 tile branch buffers, from release-10's placement; build lost before its figures were read
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-dev-1.rst
+   * - release-11
+     - 2e081e3
+     - both
+     - release 1.4: make signoff from an empty build, 2 h 2 min: SIGNOFF PASS at both levels and every own check; 39.61 mW (from 39.67); top clock skew 40.8 ps at SS; flat ring skew 12.4 / 13.3 / 15.0 ps; hold buffers tile 420, top 625
+     - tile +13.25, cluster +12.1
+     -
+     - tile +5.96, cluster +3.7
+     - 0
+     - 0
+     - tile 2,601.1, top 2,047.0
+     - release-11.rst
+   * - repeat-2
+     - 2e081e3
+     - cluster
+     - release-11's placed cluster through the ECO again: every stage database from the tree to the ECO equals release-11's byte for byte
+     - cluster +12.1
+     -
+     - cluster +3.7
+     - 0
+     - as release-11
+     -
+     - release-11.rst
