@@ -102,3 +102,7 @@ dev19 (the change, and a BUFx4 in place of each tile's BUFx12f branch
 buffer, ``CLUSTER_THREADS=6``) started at 15:40 UTC; its build was lost
 with the machine before any of its figures were read. The BUFx4 branch
 buffers were not taken into the flow.
+
+Neither dev18 nor dev19 has a layout picture: their builds were lost before
+one was taken. The layout of the change is release-11's
+(``runs/release-11.png``).
